@@ -200,14 +200,23 @@ module cerium_xbar #(
   // Control slave, resets and phase
   // ==========================================================================
 
-  logic            core_rst_n;
-  logic            bp_edge;
-  logic            ports_open;
-  config_t         core_config;
-  error_t [7:0]    error_record;
-  logic [7:0]      error_valid;
+  // Phase copies, one for each unit that uses the phase
+  localparam int EDGE_FRONT    = 0;
+  localparam int EDGE_BACK     = 4;
+  localparam int EDGE_ARBITER  = 8;
+  localparam int EDGE_CROSSBAR = 12;
+  localparam int EDGE_COPIES   = 13;
 
-  cx_control u_control (
+  logic                   core_rst_n;
+  logic [EDGE_COPIES-1:0] bp_edge;
+  logic                   ports_open;
+  config_t                core_config;
+  error_t [7:0]           error_record;
+  logic [7:0]             error_valid;
+
+  cx_control #(
+    .EDGE_COPIES (EDGE_COPIES)
+  ) u_control (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .clk_fabric    (clk_fabric),
@@ -336,7 +345,7 @@ module cerium_xbar #(
     .clk                (clk_core),
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
-    .bp_edge            (bp_edge),
+    .bp_edge            (bp_edge[EDGE_FRONT + 0]),
     .ports_open         (ports_open),
     .core_config        (core_config),
     .mst_req_valid      (mst0_req_valid),
@@ -392,7 +401,7 @@ module cerium_xbar #(
     .clk                (clk_core),
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
-    .bp_edge            (bp_edge),
+    .bp_edge            (bp_edge[EDGE_FRONT + 1]),
     .ports_open         (ports_open),
     .core_config        (core_config),
     .mst_req_valid      (mst1_req_valid),
@@ -448,7 +457,7 @@ module cerium_xbar #(
     .clk                (clk_core),
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
-    .bp_edge            (bp_edge),
+    .bp_edge            (bp_edge[EDGE_FRONT + 2]),
     .ports_open         (ports_open),
     .core_config        (core_config),
     .mst_req_valid      (mst2_req_valid),
@@ -504,7 +513,7 @@ module cerium_xbar #(
     .clk                (clk_core),
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
-    .bp_edge            (bp_edge),
+    .bp_edge            (bp_edge[EDGE_FRONT + 3]),
     .ports_open         (ports_open),
     .core_config        (core_config),
     .mst_req_valid      (mst3_req_valid),
@@ -583,7 +592,7 @@ module cerium_xbar #(
   cx_completion_crossbar u_completion_crossbar (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
-    .bp_edge       (bp_edge),
+    .bp_edge       (bp_edge[EDGE_CROSSBAR]),
     .lookup_valid  (lookup_valid),
     .lookup_master (lookup_master),
     .lookup_entry  (lookup_entry),
@@ -605,7 +614,7 @@ module cerium_xbar #(
   cx_retry_arbiter u_arbiter_0 (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
-    .bp_edge         (bp_edge),
+    .bp_edge         (bp_edge[EDGE_ARBITER + 0]),
     .priority_level  (core_config.priority_level),
     .fairness_limit  (core_config.fairness_limit),
     .burst_cap       (core_config.burst_cap),
@@ -626,7 +635,7 @@ module cerium_xbar #(
   cx_retry_arbiter u_arbiter_1 (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
-    .bp_edge         (bp_edge),
+    .bp_edge         (bp_edge[EDGE_ARBITER + 1]),
     .priority_level  (core_config.priority_level),
     .fairness_limit  (core_config.fairness_limit),
     .burst_cap       (core_config.burst_cap),
@@ -647,7 +656,7 @@ module cerium_xbar #(
   cx_retry_arbiter u_arbiter_2 (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
-    .bp_edge         (bp_edge),
+    .bp_edge         (bp_edge[EDGE_ARBITER + 2]),
     .priority_level  (core_config.priority_level),
     .fairness_limit  (core_config.fairness_limit),
     .burst_cap       (core_config.burst_cap),
@@ -668,7 +677,7 @@ module cerium_xbar #(
   cx_retry_arbiter u_arbiter_3 (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
-    .bp_edge         (bp_edge),
+    .bp_edge         (bp_edge[EDGE_ARBITER + 3]),
     .priority_level  (core_config.priority_level),
     .fairness_limit  (core_config.fairness_limit),
     .burst_cap       (core_config.burst_cap),
@@ -697,7 +706,7 @@ module cerium_xbar #(
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
-    .bp_edge         (bp_edge),
+    .bp_edge         (bp_edge[EDGE_BACK + 0]),
     .ports_open      (ports_open),
     .timeout_limit   (core_config.timeout_limit[0]),
     .tgt_req_valid   (tgt0_req_valid),
@@ -758,7 +767,7 @@ module cerium_xbar #(
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
-    .bp_edge         (bp_edge),
+    .bp_edge         (bp_edge[EDGE_BACK + 1]),
     .ports_open      (ports_open),
     .timeout_limit   (core_config.timeout_limit[1]),
     .tgt_req_valid   (tgt1_req_valid),
@@ -819,7 +828,7 @@ module cerium_xbar #(
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
-    .bp_edge         (bp_edge),
+    .bp_edge         (bp_edge[EDGE_BACK + 2]),
     .ports_open      (ports_open),
     .timeout_limit   (core_config.timeout_limit[2]),
     .tgt_req_valid   (tgt2_req_valid),
@@ -880,7 +889,7 @@ module cerium_xbar #(
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
-    .bp_edge         (bp_edge),
+    .bp_edge         (bp_edge[EDGE_BACK + 3]),
     .ports_open      (ports_open),
     .timeout_limit   (core_config.timeout_limit[3]),
     .tgt_req_valid   (tgt3_req_valid),

@@ -2,34 +2,36 @@
 // cx_control.sv : resets, phase, control slave and clock-domain handshakes
 // ============================================================================
 
-module cx_control (
-  input  logic                 clk_core,
-  input  logic                 rst_core_n,
-  input  logic                 clk_fabric,
-  input  logic                 rst_fabric_n,
-  input  logic                 bp_phase,
-  input  logic                 test_mode,
+module cx_control #(
+  parameter int EDGE_COPIES = 1
+) (
+  input  logic                   clk_core,
+  input  logic                   rst_core_n,
+  input  logic                   clk_fabric,
+  input  logic                   rst_fabric_n,
+  input  logic                   bp_phase,
+  input  logic                   test_mode,
 
   // AHB-Lite
-  input  logic                 ahb_hsel,
-  input  logic [11:0]          ahb_haddr,
-  input  logic [1:0]           ahb_htrans,
-  input  logic                 ahb_hwrite,
-  input  logic [2:0]           ahb_hsize,
-  input  logic [31:0]          ahb_hwdata,
-  input  logic                 ahb_hready,
-  output logic                 ahb_hreadyout,
-  output logic [31:0]          ahb_hrdata,
-  output logic                 ahb_hresp,
-  output logic                 ahb_irq,
+  input  logic                   ahb_hsel,
+  input  logic [11:0]            ahb_haddr,
+  input  logic [1:0]             ahb_htrans,
+  input  logic                   ahb_hwrite,
+  input  logic [2:0]             ahb_hsize,
+  input  logic [31:0]            ahb_hwdata,
+  input  logic                   ahb_hready,
+  output logic                   ahb_hreadyout,
+  output logic [31:0]            ahb_hrdata,
+  output logic                   ahb_hresp,
+  output logic                   ahb_irq,
 
   // Core side
-  output logic                 core_rst_n,
-  output logic                 bp_edge,
-  output logic                 ports_open,
-  output cx_pkg::config_t      core_config,
-  input  cx_pkg::error_t [7:0] error_record,
-  input  logic [7:0]           error_valid
+  output logic                   core_rst_n,
+  output logic [EDGE_COPIES-1:0] bp_edge,
+  output logic                   ports_open,
+  output cx_pkg::config_t        core_config,
+  input  cx_pkg::error_t [7:0]   error_record,
+  input  logic [7:0]             error_valid
 );
 
   import cx_pkg::*;
@@ -85,7 +87,9 @@ module cx_control (
   logic locked;
   logic phase_error;
 
-  cx_phase u_phase (
+  cx_phase #(
+    .COPIES (EDGE_COPIES)
+  ) u_phase (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
     .bp_phase    (bp_phase),

@@ -2,13 +2,15 @@
 // cx_phase.sv : local backplane phase and phase check
 // ============================================================================
 
-module cx_phase (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic bp_phase,
-  output logic bp_edge,
-  output logic locked,
-  output logic phase_error
+module cx_phase #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              bp_phase,
+  output logic [COPIES-1:0] bp_edge,
+  output logic              locked,
+  output logic              phase_error
 );
 
   // Two backplane periods of alternating phase lock it
@@ -16,6 +18,7 @@ module cx_phase (
   localparam int COUNT_WIDTH = $clog2(LOCK_CYCLES);
 
   logic                   phase_sample;
+  logic                   phase;
   logic                   mismatch;
   logic [COUNT_WIDTH-1:0] lock_count;
 
@@ -25,13 +28,26 @@ module cx_phase (
   // flop has a reset, because the copy must go on while rst_n is low.
   always_ff @(posedge clk) begin
     phase_sample <= bp_phase;
-    bp_edge      <= locked ? !bp_edge : phase_sample;
+    phase        <= locked ? !phase : phase_sample;
+  end
+
+  // Unit copies
+  // Each unit has its own copy, so that no single flop drives the whole
+  // block. A copy takes the same next value as the phase register in every
+  // cycle, the sampled pin until the lock and its own inverse after it. The
+  // two agree from the first edge inside the reset, where locked is 0, so
+  // they are equal in every cycle from then on. Each copy toggles by itself,
+  // which also keeps synthesis from merging the copies into one flop.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < COPIES; i++) begin
+      bp_edge[i] <= locked ? !bp_edge[i] : phase_sample;
+    end
   end
 
   // Check against the pin
   // The sample shows the pin one cycle back, when the local phase was the
   // inverse of what it is now.
-  assign mismatch = phase_sample == bp_edge;
+  assign mismatch = phase_sample == phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -46,5 +62,12 @@ module cx_phase (
       phase_error <= phase_error | (locked & mismatch);
     end
   end
+
+  // verilator lint_off SYNCASYNCNET
+  copies_equal_phase : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    bp_edge == {COPIES{phase}}
+  );
+  // verilator lint_on SYNCASYNCNET
 
 endmodule
