@@ -14,3 +14,20 @@ LOG_PATTERN    ?= run.*.log
 
 compare-logs:
 	python3 scripts/compare_logs.py $(REFERENCE_RUNS) $(NETLIST_RUNS) --pattern '$(LOG_PATTERN)'
+
+# ----------------------------------------------------------------------------
+# Clock arrival at port registers and SRAMs
+# ----------------------------------------------------------------------------
+# A late SRAM clock comes straight off the 1.77 ns left after the read access
+# of a core cycle, and an early one adds to the macro's hold times of up to
+# 1.4 ns, so 0.15 ns is under a tenth of that margin either way.
+CLOCK_DB       ?= $(BUILD)/cts.odb
+CLOCK_SDC      ?= constraints/func.sdc
+SRAM_WINDOW_NS ?= 0.15
+REPORT_THREADS ?= 4
+
+.PHONY: clock-report
+
+clock-report: $(SLOW_MACRO_LIBS)
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) SRAM_WINDOW_NS=$(SRAM_WINDOW_NS) THREADS=$(REPORT_THREADS) \
+	    $(OPENROAD) scripts/clock_report.tcl
