@@ -31,3 +31,17 @@ REPORT_THREADS ?= 4
 clock-report: $(SLOW_MACRO_LIBS)
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) SRAM_WINDOW_NS=$(SRAM_WINDOW_NS) THREADS=$(REPORT_THREADS) \
 	    $(OPENROAD) scripts/clock_report.tcl
+
+# ----------------------------------------------------------------------------
+# Utilization at each stage
+# ----------------------------------------------------------------------------
+# The limit is the specification's figure after the clock tree and repair.
+# The starting figure, before scan, is held by the floorplan check.
+UTILIZATION_STAGES ?= floorplan $(BUILD)/floorplan.odb place $(BUILD)/place.odb route $(BUILD)/route.odb
+UTILIZATION_MAX    ?= 57.0
+
+.PHONY: utilization
+
+utilization:
+	UTILIZATION_STAGES="$(UTILIZATION_STAGES)" UTILIZATION_MAX=$(UTILIZATION_MAX) \
+	    $(OPENROAD) scripts/utilization.tcl
