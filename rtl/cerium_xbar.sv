@@ -275,7 +275,7 @@ module cerium_xbar #(
 
   // Request beats
   logic [3:0]       fe_beat_valid;
-  logic [3:0][1:0]  fe_beat_target;
+  logic [3:0][3:0]  fe_beat_select;
   logic [3:0][31:0] fe_beat_addr;
   logic [3:0][63:0] fe_beat_data;
   logic [3:0][7:0]  fe_beat_be;
@@ -294,6 +294,14 @@ module cerium_xbar #(
   logic [3:0]       beat_last;
   logic [3:0]       beat_delayed;
   logic [3:0][3:0]  beat_entry;
+  logic [3:0]       fe_issue_valid;
+  logic [3:0][1:0]  fe_issue_target;
+  logic [3:0]       fe_issue_delayed;
+  logic [3:0][3:0]  fe_issue_entry;
+  logic [3:0]       issue_valid;
+  logic [3:0][1:0]  issue_master;
+  logic [3:0]       issue_delayed;
+  logic [3:0][3:0]  issue_entry;
   logic [3:0]       xbar_take;
   logic [3:0][3:0]  target_abort;
   logic [3:0][3:0]  xbar_abort;
@@ -374,7 +382,7 @@ module cerium_xbar #(
     .tag_ready          (fe_tag_ready[0]),
     .entry_tagged       (fe_entry_tagged[0]),
     .fe_beat_valid      (fe_beat_valid[0]),
-    .fe_beat_target     (fe_beat_target[0]),
+    .fe_beat_select     (fe_beat_select[0]),
     .fe_beat_addr       (fe_beat_addr[0]),
     .fe_beat_data       (fe_beat_data[0]),
     .fe_beat_be         (fe_beat_be[0]),
@@ -385,6 +393,10 @@ module cerium_xbar #(
     .fe_beat_entry      (fe_beat_entry[0]),
     .xbar_take          (xbar_take),
     .xbar_abort         (xbar_abort[0]),
+    .fe_issue_valid     (fe_issue_valid[0]),
+    .fe_issue_target    (fe_issue_target[0]),
+    .fe_issue_delayed   (fe_issue_delayed[0]),
+    .fe_issue_entry     (fe_issue_entry[0]),
     .cpl_valid          (cpl_valid[0]),
     .cpl_entry          (cpl_entry[0]),
     .cpl_status         (cpl_status[0]),
@@ -430,7 +442,7 @@ module cerium_xbar #(
     .tag_ready          (fe_tag_ready[1]),
     .entry_tagged       (fe_entry_tagged[1]),
     .fe_beat_valid      (fe_beat_valid[1]),
-    .fe_beat_target     (fe_beat_target[1]),
+    .fe_beat_select     (fe_beat_select[1]),
     .fe_beat_addr       (fe_beat_addr[1]),
     .fe_beat_data       (fe_beat_data[1]),
     .fe_beat_be         (fe_beat_be[1]),
@@ -441,6 +453,10 @@ module cerium_xbar #(
     .fe_beat_entry      (fe_beat_entry[1]),
     .xbar_take          (xbar_take),
     .xbar_abort         (xbar_abort[1]),
+    .fe_issue_valid     (fe_issue_valid[1]),
+    .fe_issue_target    (fe_issue_target[1]),
+    .fe_issue_delayed   (fe_issue_delayed[1]),
+    .fe_issue_entry     (fe_issue_entry[1]),
     .cpl_valid          (cpl_valid[1]),
     .cpl_entry          (cpl_entry[1]),
     .cpl_status         (cpl_status[1]),
@@ -486,7 +502,7 @@ module cerium_xbar #(
     .tag_ready          (fe_tag_ready[2]),
     .entry_tagged       (fe_entry_tagged[2]),
     .fe_beat_valid      (fe_beat_valid[2]),
-    .fe_beat_target     (fe_beat_target[2]),
+    .fe_beat_select     (fe_beat_select[2]),
     .fe_beat_addr       (fe_beat_addr[2]),
     .fe_beat_data       (fe_beat_data[2]),
     .fe_beat_be         (fe_beat_be[2]),
@@ -497,6 +513,10 @@ module cerium_xbar #(
     .fe_beat_entry      (fe_beat_entry[2]),
     .xbar_take          (xbar_take),
     .xbar_abort         (xbar_abort[2]),
+    .fe_issue_valid     (fe_issue_valid[2]),
+    .fe_issue_target    (fe_issue_target[2]),
+    .fe_issue_delayed   (fe_issue_delayed[2]),
+    .fe_issue_entry     (fe_issue_entry[2]),
     .cpl_valid          (cpl_valid[2]),
     .cpl_entry          (cpl_entry[2]),
     .cpl_status         (cpl_status[2]),
@@ -542,7 +562,7 @@ module cerium_xbar #(
     .tag_ready          (fe_tag_ready[3]),
     .entry_tagged       (fe_entry_tagged[3]),
     .fe_beat_valid      (fe_beat_valid[3]),
-    .fe_beat_target     (fe_beat_target[3]),
+    .fe_beat_select     (fe_beat_select[3]),
     .fe_beat_addr       (fe_beat_addr[3]),
     .fe_beat_data       (fe_beat_data[3]),
     .fe_beat_be         (fe_beat_be[3]),
@@ -553,6 +573,10 @@ module cerium_xbar #(
     .fe_beat_entry      (fe_beat_entry[3]),
     .xbar_take          (xbar_take),
     .xbar_abort         (xbar_abort[3]),
+    .fe_issue_valid     (fe_issue_valid[3]),
+    .fe_issue_target    (fe_issue_target[3]),
+    .fe_issue_delayed   (fe_issue_delayed[3]),
+    .fe_issue_entry     (fe_issue_entry[3]),
     .cpl_valid          (cpl_valid[3]),
     .cpl_entry          (cpl_entry[3]),
     .cpl_status         (cpl_status[3]),
@@ -567,26 +591,33 @@ module cerium_xbar #(
   // ==========================================================================
 
   cx_request_crossbar u_request_crossbar (
-    .fe_beat_valid   (fe_beat_valid),
-    .fe_beat_target  (fe_beat_target),
-    .fe_beat_addr    (fe_beat_addr),
-    .fe_beat_data    (fe_beat_data),
-    .fe_beat_be      (fe_beat_be),
-    .fe_beat_cmd     (fe_beat_cmd),
-    .fe_beat_tag     (fe_beat_tag),
-    .fe_beat_last    (fe_beat_last),
-    .fe_beat_delayed (fe_beat_delayed),
-    .fe_beat_entry   (fe_beat_entry),
-    .beat_valid      (beat_valid),
-    .beat_master     (beat_master),
-    .beat_addr       (beat_addr),
-    .beat_data       (beat_data),
-    .beat_be         (beat_be),
-    .beat_cmd        (beat_cmd),
-    .beat_tag        (beat_tag),
-    .beat_last       (beat_last),
-    .beat_delayed    (beat_delayed),
-    .beat_entry      (beat_entry)
+    .fe_beat_select   (fe_beat_select),
+    .fe_beat_addr     (fe_beat_addr),
+    .fe_beat_data     (fe_beat_data),
+    .fe_beat_be       (fe_beat_be),
+    .fe_beat_cmd      (fe_beat_cmd),
+    .fe_beat_tag      (fe_beat_tag),
+    .fe_beat_last     (fe_beat_last),
+    .fe_beat_delayed  (fe_beat_delayed),
+    .fe_beat_entry    (fe_beat_entry),
+    .fe_issue_valid   (fe_issue_valid),
+    .fe_issue_target  (fe_issue_target),
+    .fe_issue_delayed (fe_issue_delayed),
+    .fe_issue_entry   (fe_issue_entry),
+    .beat_valid       (beat_valid),
+    .beat_master      (beat_master),
+    .beat_addr        (beat_addr),
+    .beat_data        (beat_data),
+    .beat_be          (beat_be),
+    .beat_cmd         (beat_cmd),
+    .beat_tag         (beat_tag),
+    .beat_last        (beat_last),
+    .beat_delayed     (beat_delayed),
+    .beat_entry       (beat_entry),
+    .issue_valid      (issue_valid),
+    .issue_master     (issue_master),
+    .issue_delayed    (issue_delayed),
+    .issue_entry      (issue_entry)
   );
 
   cx_completion_crossbar u_completion_crossbar (
@@ -735,6 +766,10 @@ module cerium_xbar #(
     .beat_entry      (beat_entry[0]),
     .xbar_take       (xbar_take[0]),
     .xbar_abort      (target_abort[0]),
+    .issue_valid     (issue_valid[0]),
+    .issue_master    (issue_master[0]),
+    .issue_delayed   (issue_delayed[0]),
+    .issue_entry     (issue_entry[0]),
     .request_delayed (fe_request_delayed),
     .request_entry   (fe_request_entry),
     .request_addr    (fe_request_addr),
@@ -796,6 +831,10 @@ module cerium_xbar #(
     .beat_entry      (beat_entry[1]),
     .xbar_take       (xbar_take[1]),
     .xbar_abort      (target_abort[1]),
+    .issue_valid     (issue_valid[1]),
+    .issue_master    (issue_master[1]),
+    .issue_delayed   (issue_delayed[1]),
+    .issue_entry     (issue_entry[1]),
     .request_delayed (fe_request_delayed),
     .request_entry   (fe_request_entry),
     .request_addr    (fe_request_addr),
@@ -857,6 +896,10 @@ module cerium_xbar #(
     .beat_entry      (beat_entry[2]),
     .xbar_take       (xbar_take[2]),
     .xbar_abort      (target_abort[2]),
+    .issue_valid     (issue_valid[2]),
+    .issue_master    (issue_master[2]),
+    .issue_delayed   (issue_delayed[2]),
+    .issue_entry     (issue_entry[2]),
     .request_delayed (fe_request_delayed),
     .request_entry   (fe_request_entry),
     .request_addr    (fe_request_addr),
@@ -918,6 +961,10 @@ module cerium_xbar #(
     .beat_entry      (beat_entry[3]),
     .xbar_take       (xbar_take[3]),
     .xbar_abort      (target_abort[3]),
+    .issue_valid     (issue_valid[3]),
+    .issue_master    (issue_master[3]),
+    .issue_delayed   (issue_delayed[3]),
+    .issue_entry     (issue_entry[3]),
     .request_delayed (fe_request_delayed),
     .request_entry   (fe_request_entry),
     .request_addr    (fe_request_addr),

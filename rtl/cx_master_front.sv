@@ -46,7 +46,7 @@ module cx_master_front #(
 
   // Request beats to the crossbar
   output logic               fe_beat_valid,
-  output logic [1:0]         fe_beat_target,
+  output logic [3:0]         fe_beat_select,
   output logic [31:0]        fe_beat_addr,
   output logic [63:0]        fe_beat_data,
   output logic [7:0]         fe_beat_be,
@@ -57,6 +57,12 @@ module cx_master_front #(
   output logic [3:0]         fe_beat_entry,
   input  logic [3:0]         xbar_take,
   input  logic [3:0]         xbar_abort,
+
+  // Dispatch register, shown to the targets a cycle ahead of the beat
+  output logic               fe_issue_valid,
+  output logic [1:0]         fe_issue_target,
+  output logic               fe_issue_delayed,
+  output logic [3:0]         fe_issue_entry,
 
   // Completions from the crossbar
   input  logic               cpl_valid,
@@ -157,6 +163,7 @@ module cx_master_front #(
 
   // Dispatch register, valid in the write slot after a read
   logic                     issue_valid;
+  logic [1:0]               issue_target;
   logic                     issue_delayed;
   logic [4:0]               issue_burst;
   logic [3:0]               issue_index;
@@ -179,7 +186,6 @@ module cx_master_front #(
 
   // Decisions
   logic [3:0]               current_select;
-  logic [3:0]               beat_select;
   logic                     fresh_grant;
   logic                     stray_grant;
   logic                     granted;
@@ -342,7 +348,6 @@ module cx_master_front #(
   );
 
   assign current_select = {4{current_valid}} & (4'b0001 << current_target);
-  assign beat_select    = {4{fe_beat_valid}} & (4'b0001 << fe_beat_target);
 
   // A grant answers the request registered one cycle earlier
   assign fresh_grant = |(arb_grant & grant_wait & fe_request);
@@ -356,14 +361,14 @@ module cx_master_front #(
     end
   end
 
-  assign elsewhere = |(east_waiting & ~current_select) | (fe_beat_valid & ~fe_beat_delayed & ~|(beat_select & current_select));
+  assign elsewhere = |(east_waiting & ~current_select) | (fe_beat_valid & ~fe_beat_delayed & ~|(fe_beat_select & current_select));
 
   // Read slot, with the cross-die inputs in the last few gates. The first read
   // of a transaction waits until its target register advances, so the previous
   // holder's last beat has left before this master presents. A posted burst
   // also waits until its master's previous burst has been taken by its target,
   // which keeps posted writes in order across targets.
-  assign beat_taken  = bp_edge & |(xbar_take & beat_select);
+  assign beat_taken  = bp_edge & |(xbar_take & fe_beat_select);
   assign room        = ~fe_beat_valid | beat_taken;
   assign opening     = current_read | (|(xbar_take & current_select) & (current_delayed | ~elsewhere));
   assign armed       = current_valid & (current_delayed ? current_waiting : read_armed);
@@ -503,6 +508,7 @@ module cx_master_front #(
 
   always_ff @(posedge clk) begin
     if (go) begin
+      issue_target  <= current_target;
       issue_delayed <= current_delayed;
       issue_burst   <= head_pointer;
       issue_index   <= head_index;
@@ -515,20 +521,28 @@ module cx_master_front #(
   assign beat_kill  = fe_beat_valid & ~fe_beat_delayed & abort_valid & (abort_pointer == beat_burst);
   assign issue_kill = issue_valid & ~issue_delayed & abort_valid & (abort_pointer == issue_burst);
 
-  // Beat register, loaded at the middle edge next to the read data register
+  assign fe_issue_valid   = issue_valid;
+  assign fe_issue_target  = issue_target;
+  assign fe_issue_delayed = issue_delayed;
+  assign fe_issue_entry   = issue_entry;
+
+  // Beat register, loaded at the middle edge next to the read data register.
+  // The target is held decoded, so the crossbar selects straight from flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fe_beat_valid <= 1'b0;
+      fe_beat_valid  <= 1'b0;
+      fe_beat_select <= 4'd0;
     end else if (issue_valid) begin
-      fe_beat_valid <= ~issue_kill;
+      fe_beat_valid  <= ~issue_kill;
+      fe_beat_select <= {4{~issue_kill}} & (4'b0001 << issue_target);
     end else if (beat_taken || beat_kill) begin
-      fe_beat_valid <= 1'b0;
+      fe_beat_valid  <= 1'b0;
+      fe_beat_select <= 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue_valid) begin
-      fe_beat_target  <= issue_delayed ? payload_addr[31:30] : header_target;
       fe_beat_addr    <= issue_delayed ? payload_addr : header_addr;
       fe_beat_be      <= issue_delayed ? payload_be : header_be;
       fe_beat_cmd     <= issue_delayed ? payload_cmd : header_cmd;
@@ -592,19 +606,20 @@ module cx_master_front #(
         if (abort_seen[t]) begin
           east_ours[t] <= 1'b0;
         end else if (bp_edge && xbar_take[t]) begin
-          east_ours[t] <= beat_select[t];
+          east_ours[t] <= fe_beat_select[t];
         end
       end
       one_request:        assert ((fe_request & (fe_request - 4'd1)) == 4'd0);
       one_burst_end:      assert ((burst_events & (burst_events - 9'd1)) == 9'd0);
       no_take_on_abort:   assert (!(bp_edge && |(xbar_take & abort_seen)));
       beat_register_free: assert (!(issue_valid && fe_beat_valid));
+      issue_on_target:    assert (!(issue_valid && issue_target != (issue_delayed ? payload_addr[31:30] : header_target)));
     end
   end
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
-      if (bp_edge && xbar_take[t] && beat_select[t]) begin
+      if (bp_edge && xbar_take[t] && fe_beat_select[t]) begin
         east_burst[t]   <= beat_burst;
         east_last[t]    <= fe_beat_last;
         east_delayed[t] <= fe_beat_delayed;

@@ -45,6 +45,12 @@ module cx_target_back #(
   output logic                        xbar_take,
   output logic [3:0]                  xbar_abort,
 
+  // Dispatch of the front end that presents next
+  input  logic                        issue_valid,
+  input  logic [1:0]                  issue_master,
+  input  logic                        issue_delayed,
+  input  logic [3:0]                  issue_entry,
+
   // Arbitration
   input  logic [3:0]                  request_delayed,
   input  logic [3:0][3:0]             request_entry,
@@ -138,6 +144,9 @@ module cx_target_back #(
   logic        out_closing;
   logic        ready_sampled;
 
+  logic [1:0]  offer_master;
+  logic [3:0]  offer_entry;
+  logic        offer_delayed;
   logic        accepted;
   logic        beat_load;
   logic [2:0]  owned_tag;
@@ -163,6 +172,23 @@ module cx_target_back #(
   logic        posted_end;
   logic        closing_end;
 
+  // Master, entry and kind of the beat on offer, held on this side of the
+  // die. The front end that presents next shows its dispatch one cycle
+  // before its beat register loads, and no other front end presents here
+  // until that beat has left, so these hold the crossbar's fields whenever
+  // a beat is offered.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_master  <= 2'd0;
+      offer_entry   <= 4'd0;
+      offer_delayed <= 1'b0;
+    end else if (issue_valid) begin
+      offer_master  <= issue_master;
+      offer_entry   <= issue_entry;
+      offer_delayed <= issue_delayed;
+    end
+  end
+
   // An owed closing beat waits on the link register for the first beat of
   // the next transaction. While it is owed and not presented, backplane edges
   // alternate between offering a take, so that a granted front end can read
@@ -179,7 +205,7 @@ module cx_target_back #(
 
   // A retried request whose time ran out on its way to the port is taken
   // from the crossbar but not presented, and is ended like one still waiting
-  assign recall = beat_load & beat_delayed & owned_tag_expired;
+  assign recall = beat_load & offer_delayed & owned_tag_expired;
 
   always_comb begin
     holder = 2'd0;
@@ -249,11 +275,11 @@ module cx_target_back #(
       out_data    <= beat_data;
       out_be      <= beat_be;
       out_cmd     <= beat_cmd;
-      out_tag     <= beat_delayed ? owned_tag : beat_tag;
+      out_tag     <= offer_delayed ? owned_tag : beat_tag;
       out_last    <= beat_last;
-      out_master  <= beat_master;
-      out_delayed <= beat_delayed;
-      out_entry   <= beat_entry;
+      out_master  <= offer_master;
+      out_delayed <= offer_delayed;
+      out_entry   <= offer_entry;
       out_closing <= 1'b0;
     end
   end
@@ -289,7 +315,7 @@ module cx_target_back #(
       xbar_abort <= '0;
 
       if (bp_edge) begin
-        take_block   <= request_timeout | (swallow & beat_valid & ~beat_delayed);
+        take_block   <= request_timeout | (swallow & beat_valid & ~offer_delayed);
         swallow      <= closing_end;
         closing_look <= ~(ports_open & ~take_block & ~swallow & closing_owed & closing_look & ~out_valid
                           & ~beat_valid);
@@ -322,8 +348,8 @@ module cx_target_back #(
 
         // The first beat waiting behind a timed-out closing beat is taken and
         // dropped, and a posted burst is aborted as if that beat had stalled
-        if (swallow && beat_valid && !beat_delayed) begin
-          xbar_abort[beat_master] <= 1'b1;
+        if (swallow && beat_valid && !offer_delayed) begin
+          xbar_abort[offer_master] <= 1'b1;
         end
       end
     end
@@ -472,8 +498,8 @@ module cx_target_back #(
     .tag_ready           (tag_ready),
     .tag_grantable       (tag_grantable),
     .entry_tagged        (entry_tagged),
-    .beat_master         (beat_master),
-    .beat_entry          (beat_entry),
+    .beat_master         (offer_master),
+    .beat_entry          (offer_entry),
     .beat_tag            (owned_tag),
     .beat_tag_found      (owned_tag_found),
     .beat_tag_expired    (owned_tag_expired),
@@ -602,7 +628,7 @@ module cx_target_back #(
   // A delayed request waiting behind a timed-out closing beat ends at once.
   // Its beat is dropped from the crossbar at the next backplane edge.
   assign delayed_end         = stall_end & out_delayed;
-  assign closing_delayed_end = closing_end & beat_valid & beat_delayed;
+  assign closing_delayed_end = closing_end & beat_valid & offer_delayed;
 
   assign waiter_master = lowest_master(tag_ended);
 
@@ -625,7 +651,7 @@ module cx_target_back #(
         inject_pending[out_master] <= 1'b1;
       end
       if (closing_delayed_end) begin
-        inject_pending[beat_master] <= 1'b1;
+        inject_pending[offer_master] <= 1'b1;
       end
       if (tag_timeout) begin
         inject_pending <= tag_ended;
@@ -644,8 +670,8 @@ module cx_target_back #(
       if (delayed_end && out_master == 2'(m)) begin
         inject_entry[m] <= out_entry;
       end
-      if (closing_delayed_end && beat_master == 2'(m)) begin
-        inject_entry[m] <= beat_entry;
+      if (closing_delayed_end && offer_master == 2'(m)) begin
+        inject_entry[m] <= offer_entry;
       end
       if (tag_timeout && tag_ended[m]) begin
         inject_entry[m] <= wanted_entry[m];
@@ -671,7 +697,7 @@ module cx_target_back #(
     error_next        = '0;
     error_next.target = 2'(TARGET);
     if (closing_end) begin
-      error_next.master  = beat_master;
+      error_next.master  = offer_master;
       error_next.command = beat_cmd;
       error_next.cause   = CAUSE_REQUEST_STALL;
       error_next.address = out_addr;
@@ -721,11 +747,16 @@ module cx_target_back #(
     end
   end
 
-  // A delayed beat reaches the port only after its grant gave the entry a tag
   // verilator lint_off SYNCASYNCNET
+  offer_matches_beat : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(beat_valid && {offer_master, offer_entry, offer_delayed} != {beat_master, beat_entry, beat_delayed})
+  );
+
+  // A delayed beat reaches the port only after its grant gave the entry a tag
   delayed_beat_tagged : assert property (
     @(posedge clk) disable iff (!rst_n)
-    !(beat_load && beat_delayed && !owned_tag_found)
+    !(beat_load && offer_delayed && !owned_tag_found)
   );
 
   // An owed closing beat goes out only ahead of a waiting first beat, and an
