@@ -13,13 +13,17 @@ module cx_wait_counter (
 );
 
   logic [15:0] count;
-  logic [15:0] base;
-  logic [15:0] next;
+  logic [15:0] count_next;
+  logic        count_reaches;
+  logic        restart_reaches;
 
-  // A limit of 0 reaches at the first counted cycle, as a limit of 1 does
-  assign base    = restart ? 16'd0 : count;
-  assign next    = base == 16'hFFFF ? base : base + 16'd1;
-  assign reached = step && next >= limit;
+  // A limit of 0 reaches at the first counted cycle, as a limit of 1 does.
+  // The compare sees only registers, and step and restart, which come late
+  // from the port logic, join it in the last gates.
+  assign count_next      = count == 16'hFFFF ? count : count + 16'd1;
+  assign count_reaches   = count_next >= limit;
+  assign restart_reaches = limit <= 16'd1;
+  assign reached         = step && (restart ? restart_reaches : count_reaches);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -27,7 +31,7 @@ module cx_wait_counter (
     end else if (done) begin
       count <= 16'd0;
     end else if (step) begin
-      count <= next;
+      count <= restart ? 16'd1 : count_next;
     end else if (restart) begin
       count <= 16'd0;
     end
