@@ -1,0 +1,18 @@
+# ============================================================================
+# checks.mk : scan shift and four-state simulation checks
+# ============================================================================
+
+BUILD         ?= build/cerium_xbar
+ODB           ?= $(BUILD)/place.odb
+SCAN_REPORT   ?= $(BUILD)/reports/scan_chains.txt
+CHECK_DIR     ?= $(BUILD)/checks
+CHECK_THREADS ?= 2
+NETLIST_EDIT  ?=
+CELL_LIBERTY  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: scan-sim
+
+# Test cases: NETLIST_EDIT names a sed script of tests/cases
+scan-sim:
+	ODB=$(ODB) SCAN_REPORT=$(SCAN_REPORT) WORK=$(CHECK_DIR)/scan_shift NETLIST_EDIT=$(NETLIST_EDIT) \
+	    CELL_LIBERTY=$(CELL_LIBERTY) CHECK_THREADS=$(CHECK_THREADS) scripts/scan_shift.sh
