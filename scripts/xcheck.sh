@@ -31,7 +31,7 @@ fi
 # tests/models, and a sequential cell without a wrapper stops the check
 unwrapped=$(grep -oE "^\s*sg13g2_(dfrbp_|sdfbbp|sdfrbp_|dlh|dll)\w*" "$design" | sort -u | tr -d ' ' | tr '\n' ' ')
 [ -n "$unwrapped" ] && fail "no delayed model for $unwrapped"
-sed -E 's/^(\s*)(sg13g2_s?dfrbpq_[12]) /\1\2_delayed /' "$design" > "$work/netlist_delayed.v" ||
+sed -E 's/^(\s*)(sg13g2_s?dfrbpq)_([12]) /\1\2_delayed #(.DRIVE(\3)) /' "$design" > "$work/netlist_delayed.v" ||
     fail "cannot write $work/netlist_delayed.v"
 design=$work/netlist_delayed.v
 

@@ -9,29 +9,23 @@
 
 `timescale 1ns / 1ps
 
-module sg13g2_dfrbpq_1_delayed (Q, CLK, D, RESET_B);
+module sg13g2_dfrbpq_delayed #(parameter int DRIVE = 1) (Q, CLK, D, RESET_B);
     output Q;
     input  CLK;
     input  D;
     input  RESET_B;
     wire   q;
 
-    sg13g2_dfrbpq_1 flop (.Q(q), .CLK(CLK), .D(D), .RESET_B(RESET_B));
+    if (DRIVE == 1) begin : drive_1
+        sg13g2_dfrbpq_1 flop (.Q(q), .CLK(CLK), .D(D), .RESET_B(RESET_B));
+    end else begin : drive_2
+        sg13g2_dfrbpq_2 flop (.Q(q), .CLK(CLK), .D(D), .RESET_B(RESET_B));
+    end
+
     assign #0.1 Q = q;
 endmodule
 
-module sg13g2_dfrbpq_2_delayed (Q, CLK, D, RESET_B);
-    output Q;
-    input  CLK;
-    input  D;
-    input  RESET_B;
-    wire   q;
-
-    sg13g2_dfrbpq_2 flop (.Q(q), .CLK(CLK), .D(D), .RESET_B(RESET_B));
-    assign #0.1 Q = q;
-endmodule
-
-module sg13g2_sdfrbpq_1_delayed (Q, CLK, D, RESET_B, SCD, SCE);
+module sg13g2_sdfrbpq_delayed #(parameter int DRIVE = 1) (Q, CLK, D, RESET_B, SCD, SCE);
     output Q;
     input  CLK;
     input  D;
@@ -40,19 +34,11 @@ module sg13g2_sdfrbpq_1_delayed (Q, CLK, D, RESET_B, SCD, SCE);
     input  SCE;
     wire   q;
 
-    sg13g2_sdfrbpq_1 flop (.Q(q), .CLK(CLK), .D(D), .RESET_B(RESET_B), .SCD(SCD), .SCE(SCE));
-    assign #0.1 Q = q;
-endmodule
+    if (DRIVE == 1) begin : drive_1
+        sg13g2_sdfrbpq_1 flop (.Q(q), .CLK(CLK), .D(D), .RESET_B(RESET_B), .SCD(SCD), .SCE(SCE));
+    end else begin : drive_2
+        sg13g2_sdfrbpq_2 flop (.Q(q), .CLK(CLK), .D(D), .RESET_B(RESET_B), .SCD(SCD), .SCE(SCE));
+    end
 
-module sg13g2_sdfrbpq_2_delayed (Q, CLK, D, RESET_B, SCD, SCE);
-    output Q;
-    input  CLK;
-    input  D;
-    input  RESET_B;
-    input  SCD;
-    input  SCE;
-    wire   q;
-
-    sg13g2_sdfrbpq_2 flop (.Q(q), .CLK(CLK), .D(D), .RESET_B(RESET_B), .SCD(SCD), .SCE(SCE));
     assign #0.1 Q = q;
 endmodule
