@@ -263,13 +263,13 @@ module cerium_xbar #(
   logic [3:0]       grant_delayed;
   logic [3:0][3:0]  grant_entry;
   logic [3:0]       grant_tag_held;
-  logic [3:0][3:0]  tag_held;
   logic [3:0][3:0]  tag_grantable;
   logic [3:0][3:0]  error_owed;
 
-  // Tags shown to the front ends
+  // Tag levels for the front ends and the arbiters
   logic [3:0][3:0]                  tag_ready;
   logic [3:0][3:0][DTT_ENTRIES-1:0] entry_tagged;
+  logic [3:0][3:0][DTT_ENTRIES-1:0] entry_held;
   logic [3:0][3:0]                  fe_tag_ready;
   logic [3:0][15:0]                 fe_entry_tagged;
 
@@ -642,7 +642,9 @@ module cerium_xbar #(
   // Retry arbiters
   // ==========================================================================
 
-  cx_retry_arbiter u_arbiter_0 (
+  cx_retry_arbiter #(
+    .DTT_ENTRIES (DTT_ENTRIES)
+  ) u_arbiter_0 (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .bp_edge         (bp_edge[EDGE_ARBITER + 0]),
@@ -653,7 +655,7 @@ module cerium_xbar #(
     .request_delayed (fe_request_delayed),
     .request_entry   (fe_request_entry),
     .release_grant   (fe_release),
-    .tag_held        (tag_held[0]),
+    .entry_held      (entry_held[0]),
     .tag_grantable   (tag_grantable[0]),
     .error_owed      (error_owed[0]),
     .grant           (grant[0]),
@@ -663,7 +665,9 @@ module cerium_xbar #(
     .grant_tag_held  (grant_tag_held[0])
   );
 
-  cx_retry_arbiter u_arbiter_1 (
+  cx_retry_arbiter #(
+    .DTT_ENTRIES (DTT_ENTRIES)
+  ) u_arbiter_1 (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .bp_edge         (bp_edge[EDGE_ARBITER + 1]),
@@ -674,7 +678,7 @@ module cerium_xbar #(
     .request_delayed (fe_request_delayed),
     .request_entry   (fe_request_entry),
     .release_grant   (fe_release),
-    .tag_held        (tag_held[1]),
+    .entry_held      (entry_held[1]),
     .tag_grantable   (tag_grantable[1]),
     .error_owed      (error_owed[1]),
     .grant           (grant[1]),
@@ -684,7 +688,9 @@ module cerium_xbar #(
     .grant_tag_held  (grant_tag_held[1])
   );
 
-  cx_retry_arbiter u_arbiter_2 (
+  cx_retry_arbiter #(
+    .DTT_ENTRIES (DTT_ENTRIES)
+  ) u_arbiter_2 (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .bp_edge         (bp_edge[EDGE_ARBITER + 2]),
@@ -695,7 +701,7 @@ module cerium_xbar #(
     .request_delayed (fe_request_delayed),
     .request_entry   (fe_request_entry),
     .release_grant   (fe_release),
-    .tag_held        (tag_held[2]),
+    .entry_held      (entry_held[2]),
     .tag_grantable   (tag_grantable[2]),
     .error_owed      (error_owed[2]),
     .grant           (grant[2]),
@@ -705,7 +711,9 @@ module cerium_xbar #(
     .grant_tag_held  (grant_tag_held[2])
   );
 
-  cx_retry_arbiter u_arbiter_3 (
+  cx_retry_arbiter #(
+    .DTT_ENTRIES (DTT_ENTRIES)
+  ) u_arbiter_3 (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .bp_edge         (bp_edge[EDGE_ARBITER + 3]),
@@ -716,7 +724,7 @@ module cerium_xbar #(
     .request_delayed (fe_request_delayed),
     .request_entry   (fe_request_entry),
     .release_grant   (fe_release),
-    .tag_held        (tag_held[3]),
+    .entry_held      (entry_held[3]),
     .tag_grantable   (tag_grantable[3]),
     .error_owed      (error_owed[3]),
     .grant           (grant[3]),
@@ -779,7 +787,7 @@ module cerium_xbar #(
     .grant_delayed   (grant_delayed[0]),
     .grant_entry     (grant_entry[0]),
     .grant_tag_held  (grant_tag_held[0]),
-    .tag_held        (tag_held[0]),
+    .entry_held      (entry_held[0]),
     .tag_grantable   (tag_grantable[0]),
     .error_owed      (error_owed[0]),
     .tag_ready       (tag_ready[0]),
@@ -844,7 +852,7 @@ module cerium_xbar #(
     .grant_delayed   (grant_delayed[1]),
     .grant_entry     (grant_entry[1]),
     .grant_tag_held  (grant_tag_held[1]),
-    .tag_held        (tag_held[1]),
+    .entry_held      (entry_held[1]),
     .tag_grantable   (tag_grantable[1]),
     .error_owed      (error_owed[1]),
     .tag_ready       (tag_ready[1]),
@@ -909,7 +917,7 @@ module cerium_xbar #(
     .grant_delayed   (grant_delayed[2]),
     .grant_entry     (grant_entry[2]),
     .grant_tag_held  (grant_tag_held[2]),
-    .tag_held        (tag_held[2]),
+    .entry_held      (entry_held[2]),
     .tag_grantable   (tag_grantable[2]),
     .error_owed      (error_owed[2]),
     .tag_ready       (tag_ready[2]),
@@ -974,7 +982,7 @@ module cerium_xbar #(
     .grant_delayed   (grant_delayed[3]),
     .grant_entry     (grant_entry[3]),
     .grant_tag_held  (grant_tag_held[3]),
-    .tag_held        (tag_held[3]),
+    .entry_held      (entry_held[3]),
     .tag_grantable   (tag_grantable[3]),
     .error_owed      (error_owed[3]),
     .tag_ready       (tag_ready[3]),

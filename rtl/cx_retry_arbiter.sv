@@ -2,36 +2,39 @@
 // cx_retry_arbiter.sv : priority, round-robin and fairness arbiter
 // ============================================================================
 
-module cx_retry_arbiter (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            bp_edge,
+module cx_retry_arbiter #(
+  parameter int DTT_ENTRIES = 8
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        bp_edge,
 
   // Configuration
-  input  logic [3:0][1:0] priority_level,
-  input  logic [3:0][7:0] fairness_limit,
-  input  logic [3:0]      burst_cap,
+  input  logic [3:0][1:0]             priority_level,
+  input  logic [3:0][7:0]             fairness_limit,
+  input  logic [3:0]                  burst_cap,
 
   // Requests of the four front ends for this target
-  input  logic [3:0]      request,
-  input  logic [3:0]      request_delayed,
-  input  logic [3:0][3:0] request_entry,
-  input  logic [3:0]      release_grant,
+  input  logic [3:0]                  request,
+  input  logic [3:0]                  request_delayed,
+  input  logic [3:0][3:0]             request_entry,
+  input  logic [3:0]                  release_grant,
 
-  // Target tags held by the requesting entries or available to each master,
-  // and ERRORs still on their way
-  input  logic [3:0]      tag_held,
-  input  logic [3:0]      tag_grantable,
-  input  logic [3:0]      error_owed,
+  // Entries that hold a target tag, tags available to each master, and
+  // ERRORs still on their way
+  input  logic [3:0][DTT_ENTRIES-1:0] entry_held,
+  input  logic [3:0]                  tag_grantable,
+  input  logic [3:0]                  error_owed,
 
   // Grant
-  output logic [3:0]      grant,
-  output logic            grant_start,
-  output logic            grant_delayed,
-  output logic [3:0]      grant_entry,
-  output logic            grant_tag_held
+  output logic [3:0]                  grant,
+  output logic                        grant_start,
+  output logic                        grant_delayed,
+  output logic [3:0]                  grant_entry,
+  output logic                        grant_tag_held
 );
 
+  logic [3:0]      tag_held;
   logic [3:0]      eligible;
   logic            decide;
   logic [1:0]      last_master;
@@ -65,6 +68,12 @@ module cx_retry_arbiter (
   // entry, or one available to its master by the registered level that its
   // front end also sees, so that no grant meets a withdrawal. It also waits
   // while an ERROR from this target is on its way to its master.
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      tag_held[m] = entry_held[m][request_entry[m]];
+    end
+  end
+
   assign eligible = request & (~request_delayed | ~error_owed & (tag_held | tag_grantable));
   assign decide   = ~|grant | |(grant & release_grant);
 

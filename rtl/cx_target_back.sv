@@ -61,7 +61,7 @@ module cx_target_back #(
   input  logic                        grant_delayed,
   input  logic [3:0]                  grant_entry,
   input  logic                        grant_tag_held,
-  output logic [3:0]                  tag_held,
+  output logic [3:0][DTT_ENTRIES-1:0] entry_held,
   output logic [3:0]                  tag_grantable,
   output logic [3:0]                  error_owed,
 
@@ -386,6 +386,7 @@ module cx_target_back #(
   logic [3:0][3:0]  wanted_entry;
   logic [3:0][35:0] wanted_record;
   logic [3:0]       tag_waiters;
+  logic [3:0]       tag_held;
   logic [3:0]       tag_ended;
 
   cx_link_buffer #(
@@ -492,8 +493,7 @@ module cx_target_back #(
     .clk                 (clk),
     .rst_n               (rst_n),
     .test_mode           (test_mode),
-    .request_entry       (request_entry),
-    .tag_held            (tag_held),
+    .entry_held          (entry_held),
     .tag_available       (tag_available),
     .tag_ready           (tag_ready),
     .tag_grantable       (tag_grantable),
@@ -552,6 +552,7 @@ module cx_target_back #(
   // end meets a grant or a pending end.
   always_comb begin
     for (int m = 0; m < 4; m++) begin
+      tag_held[m]   = entry_held[m][request_entry[m]];
       wanted_set[m] = request_delayed[m] & (request_addr[m][31:30] == 2'(TARGET)) & ~tag_held[m]
                     & ~tag_available[m] & ~grant[m] & ~error_owed[m];
     end
