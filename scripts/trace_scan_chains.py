@@ -45,7 +45,7 @@ flops  = {}
 for statement in body.split(";"):
     assignment = assign_statement.match(statement)
     if assignment:
-        driver[plain(assignment.group(1))] = ("assign", None, None, plain(assignment.group(2)))
+        driver[plain(assignment.group(1))] = ("assign", "assign", "Y", {"A": plain(assignment.group(2))})
         continue
     instance = instance_statement.match(statement)
     if not instance or instance.group(1) in ("input", "output", "wire", "reg"):
@@ -63,7 +63,7 @@ for statement in body.split(";"):
 buffer_cell   = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
 inverter_cell = re.compile(r"^sg13g2_inv_\d+$")
 
-chains = []
+chains   = []
 on_chain = {}
 for index in range(arguments.chains):
     net = f"scan_out[{index}]"
@@ -79,15 +79,13 @@ for index in range(arguments.chains):
         if net not in driver:
             fail(f"chain {index}: net {net} has no traceable driver")
         cell, name, pin, pins = driver[net]
-        if cell == "assign":
-            net = pins
-        elif name in flops and pin == "Q":
+        if name in flops and pin == "Q":
             if name in on_chain:
                 fail(f"chain {index}: {name} is already on chain {on_chain[name]}")
             on_chain[name] = index
             members.append(name)
             net = pins["SCD"]
-        elif buffer_cell.match(cell) and "A" in pins:
+        elif (cell == "assign" or buffer_cell.match(cell)) and "A" in pins:
             net = pins["A"]
         elif inverter_cell.match(cell) and "A" in pins:
             inverted = not inverted
