@@ -1109,7 +1109,52 @@ module cx_tb;
   // test=timeout
   // ==========================================================================
 
-  localparam int LIMIT = 24;
+  localparam int LIMIT          = 24;
+  localparam int RETIRE_LIMIT   = 60;
+  localparam int TOGETHER_LIMIT = 60;
+
+  // Master 0's read times out at its target, and master 1's read after it must not take the retired tag
+  task automatic retired_read(int target, int offset, int tag, int delay, bit silent, output cx_transfer first,
+                              output int retired_tag);
+    cx_transfer other;
+    first = delayed(0, address(target, 0, offset), MEM_READ, tag, 8'hFF, EXPECT_ERROR);
+    void'(scripted(target, first.addr, delay, silent));
+    send(first);
+    wait_requests(target, target_requests[target] + 1);
+    retired_tag = target_last_tag[target];
+    wait_done(first);
+    other = delayed(1, address(target, 1, offset), MEM_READ, tag);
+    send(other);
+    wait_done(other);
+    if (target_last_tag[target] == retired_tag) begin
+      fail($sformatf("target %0d retired tag %0d given out again while retired", target, retired_tag));
+    end
+  endtask
+
+  // Master 2's read takes the freed tag, the lowest
+  task automatic freed_tag(int target, int offset, int tag, int retired_tag, string what);
+    cx_transfer later;
+    later = delayed(2, address(target, 2, offset), MEM_READ, tag);
+    send(later);
+    wait_done(later);
+    expect_tag(target, retired_tag, what);
+  endtask
+
+  // Masters 0 and 1 fill their entries with reads that the target never answers, until the six that
+  // the tag reservation allows hold tags there
+  task automatic unanswered_reads(int target, int offset, output cx_transfer reads[$], output int distinct);
+    cx_transfer item;
+    distinct = target_distinct[target];
+    for (int m = 0; m < 2; m++) begin
+      for (int i = 0; i < DTT_ENTRIES; i++) begin
+        item = delayed(m, address(target, m, offset + 8 * i), MEM_READ, i, 8'hFF, EXPECT_ERROR);
+        void'(scripted(target, item.addr, 0, 1'b1));
+        reads.push_back(item);
+        send(item);
+      end
+    end
+    wait_requests(target, distinct + DTT_ENTRIES + 2, 1'b1);
+  endtask
 
   task automatic test_timeout();
     cx_transfer first;
@@ -1265,14 +1310,25 @@ module cx_tb;
     set_timeout(0, LIMIT);
     config_taken();
 
-    // Stall on delayed request
-    target_plan[1].ready_hold = 1'b1;
-    first = delayed(0, address(1, 0, 'h600), MEM_READ, 1, 8'hFF, EXPECT_ERROR);
-    send(first);
-    wait_done(first);
-    check_stood(1, LIMIT);
-    target_plan[1].ready_hold = 1'b0;
-    expect_error(CAUSE_REQUEST_STALL, 0, 1, MEM_READ, first.addr, 0);
+    // Stall on delayed request at every target, with another master's request granted behind it: the
+    // ended request frees only its own tag, and the one behind keeps its tag and is answered
+    for (int t = 0; t < 4; t++) begin
+      withdrawals = scoreboard.withdrawals;
+      target_plan[t].ready_hold = 1'b1;
+      first = delayed(0, address(t, 0, 'h640), MEM_READ, 1, 8'hFF, EXPECT_ERROR);
+      send(first);
+      for (int i = 0; i < 100 && !(tgt_req_valid[t] && tgt_req_cmd[t] == MEM_READ); i++) begin
+        backplane_cycles(1);
+      end
+      other = delayed(1, address(t, 1, 'h640), MEM_READ, 1);
+      send(other);
+      wait_withdrawn(withdrawals + 1);
+      check_stood(t, LIMIT);
+      target_plan[t].ready_hold = 1'b0;
+      wait_done(first);
+      wait_done(other);
+      expect_error(CAUSE_REQUEST_STALL, 0, t, MEM_READ, first.addr, 0);
+    end
 
     // Nine stalls, then a read
     target_plan[1].ready_hold = 1'b1;
@@ -1287,50 +1343,6 @@ module cx_tb;
     send(first);
     wait_done(first);
     expect_error(CAUSE_REQUEST_STALL, 0, 1, MEM_READ, address(1, 0, 'h700), 1);
-
-    // Retired tag, late answer
-    discarded = scoreboard.model.discarded_completions;
-    first = delayed(0, address(0, 0, 'h800), MEM_READ, 2, 8'hFF, EXPECT_ERROR);
-    answer = scripted(0, first.addr, 2 * LIMIT - 5);
-    send(first);
-    wait_requests(0, target_requests[0] + 1);
-    retired_tag = target_last_tag[0];
-    wait_done(first);
-    other = delayed(1, address(0, 1, 'h800), MEM_READ, 2);
-    send(other);
-    wait_done(other);
-    if (target_last_tag[0] == retired_tag) begin
-      fail($sformatf("retired tag %0d given out again before its late answer", retired_tag));
-    end
-    drain();
-    if (scoreboard.model.discarded_completions != discarded + 1) begin
-      fail("the late answer to a timed-out read was not dropped");
-    end
-    later = delayed(2, address(0, 2, 'h800), MEM_READ, 2);
-    send(later);
-    wait_done(later);
-    expect_tag(0, retired_tag, "tag freed by a late answer");
-    expect_error(CAUSE_COMPLETION_STALL, 0, 0, MEM_READ, first.addr, 0);
-
-    // Retired tag, no answer
-    first = delayed(0, address(0, 0, 'h900), MEM_READ, 3, 8'hFF, EXPECT_ERROR);
-    answer = scripted(0, first.addr, 0, 1'b1);
-    send(first);
-    wait_requests(0, target_requests[0] + 1);
-    retired_tag = target_last_tag[0];
-    wait_done(first);
-    other = delayed(1, address(0, 1, 'h900), MEM_READ, 3);
-    send(other);
-    wait_done(other);
-    if (target_last_tag[0] == retired_tag) begin
-      fail($sformatf("retired tag %0d given out again within its period", retired_tag));
-    end
-    backplane_cycles(2 * LIMIT);
-    later = delayed(2, address(0, 2, 'h900), MEM_READ, 3);
-    send(later);
-    wait_done(later);
-    expect_tag(0, retired_tag, "tag freed one limit after its timeout");
-    expect_error(CAUSE_COMPLETION_STALL, 0, 0, MEM_READ, first.addr, 0);
 
     // Completion stalls
     for (int beats = 1; beats < 16; beats += 14) begin
@@ -1348,36 +1360,61 @@ module cx_tb;
     end
     backplane_cycles(8 * LIMIT);
 
-    // Tag reservation and tag wait: master 0 fills its entries, master 1 may take only two of the four
-    // tags left, because two stay free for masters 2 and 3
-    reads.delete();
-    distinct = target_distinct[2];
-    for (int m = 0; m < 2; m++) begin
-      for (int i = 0; i < DTT_ENTRIES; i++) begin
-        first = delayed(m, address(2, m, 'hB00 + 8 * i), MEM_READ, i, 8'hFF, EXPECT_ERROR);
-        answer = scripted(2, first.addr, 0, 1'b1);
-        reads.push_back(first);
-        send(first);
+    // Tag reservation and tag wait at every target: master 0 fills its entries, master 1 may take only two
+    // of the four tags left, because two stay free for masters 2 and 3. Every tag there has been freed
+    // after the reset, so the wait counts.
+    for (int t = 0; t < 4; t++) begin
+      unanswered_reads(t, 'hB00, reads, distinct);
+      backplane_cycles(LIMIT / 2);
+      if (target_distinct[t] != distinct + DTT_ENTRIES + 2) begin
+        fail($sformatf("%0d reads took tags at target %0d, expected %0d with two tags kept for masters 2 and 3",
+                       target_distinct[t] - distinct, t, DTT_ENTRIES + 2));
       end
-    end
-    wait_requests(2, distinct + DTT_ENTRIES + 2, 1'b1);
-    backplane_cycles(LIMIT / 2);
-    if (target_distinct[2] != distinct + DTT_ENTRIES + 2) begin
-      fail($sformatf("%0d reads took tags at target 2, expected %0d with two tags kept for masters 2 and 3",
-                     target_distinct[2] - distinct, DTT_ENTRIES + 2));
-    end
-    later = delayed(2, address(2, 2, 'hB00), MEM_READ, 0);
-    send(later);
-    wait_done(later);
-    wait_all(reads);
+      later = delayed(2, address(t, 2, 'hB00), MEM_READ, 0);
+      send(later);
+      wait_done(later);
+      wait_all(reads);
 
-    // The first tag wait ends before any retired tag can free, so that read never reaches the target
-    if (target_distinct[2] > distinct + DTT_ENTRIES + 4) begin
-      fail($sformatf("%0d reads reached target 2, expected a read of master 1 ended by its tag wait",
-                     target_distinct[2] - distinct));
+      // The first tag wait ends a limit before the first retired tag frees, so that read never reaches
+      // the target
+      if (target_distinct[t] > distinct + DTT_ENTRIES + 3) begin
+        fail($sformatf("%0d reads reached target %0d, expected a read of master 1 ended by its tag wait",
+                       target_distinct[t] - distinct, t));
+      end
+      expect_error_from(0, t, 1);
+      backplane_cycles(3 * LIMIT);
     end
-    expect_error_from(0, 2, 1);
-    backplane_cycles(3 * LIMIT);
+
+    // Retired tags at every target, with a limit of RETIRE_LIMIT so that a late answer falls well inside
+    // the retirement period
+    for (int t = 0; t < 4; t++) begin
+      set_timeout(t, RETIRE_LIMIT);
+    end
+    config_taken();
+    for (int t = 0; t < 4; t++) begin
+
+      // Late answer frees the retired tag at once
+      discarded = scoreboard.model.discarded_completions;
+      retired_read(t, 'h800, 2, RETIRE_LIMIT + 40, 1'b0, first, retired_tag);
+      for (int i = 0; i < 2 * RETIRE_LIMIT && scoreboard.model.discarded_completions == discarded; i++) begin
+        backplane_cycles(1);
+      end
+      if (scoreboard.model.discarded_completions != discarded + 1) begin
+        fail($sformatf("the late answer to a timed-out read at target %0d was not dropped", t));
+      end
+      freed_tag(t, 'h800, 2, retired_tag, "tag freed by a late answer");
+      expect_error(CAUSE_COMPLETION_STALL, 0, t, MEM_READ, first.addr, 0);
+
+      // No answer, so the tag frees one limit after its timeout
+      retired_read(t, 'h900, 3, 0, 1'b1, first, retired_tag);
+      backplane_cycles(2 * RETIRE_LIMIT);
+      freed_tag(t, 'h900, 3, retired_tag, "tag freed one limit after its timeout");
+      expect_error(CAUSE_COMPLETION_STALL, 0, t, MEM_READ, first.addr, 0);
+    end
+    for (int t = 0; t < 4; t++) begin
+      set_timeout(t, LIMIT);
+    end
+    config_taken();
 
     // Tag wait ending as a tag frees: holders answered around the limit while master 1's last two
     // reads wait for a tag
@@ -1422,6 +1459,25 @@ module cx_tb;
     end
     expect_error(CAUSE_COMPLETION_STALL, 0, 3, MEM_READ, first.addr, 0);
     backplane_cycles(3 * LIMIT);
+
+    // A tag wait and a completion stall past a lowered limit end one backplane cycle apart at every target,
+    // so the second end is an error of its own and sets ERROR_OVERFLOW before the next stall ends
+    for (int t = 0; t < 4; t++) begin
+      set_timeout(t, 1000);
+      config_taken();
+      unanswered_reads(t, 'hC80, reads, distinct);
+      backplane_cycles(2 * TOGETHER_LIMIT);
+      set_timeout(t, TOGETHER_LIMIT);
+      wait_status(ERROR_VALID, ERROR_VALID, 1100.0, "tag wait past a lowered limit not captured");
+      repeat (15) @(posedge clk_fabric);
+      ahb_expect(REG_ERROR_INFO, error_info(CAUSE_TAG_WAIT, 0, t, 4'h0), 32'h0007_0030);
+      ahb_expect(REG_STATUS, ERROR_VALID | ERROR_OVERFLOW, ERROR_VALID | ERROR_OVERFLOW);
+      wait_all(reads);
+      clear_errors();
+      set_timeout(t, LIMIT);
+      config_taken();
+      backplane_cycles(3 * LIMIT);
+    end
 
     // Four monitors at once
     reads.delete();
@@ -1489,8 +1545,11 @@ module cx_tb;
     end
   endtask
 
+  localparam int HOLDER_RETRIES = 8;
+
   task automatic test_retry();
     cx_transfer reads[$];
+    cx_transfer holders[$];
     cx_transfer writes[$];
     cx_transfer write;
     cx_transfer item;
@@ -1582,38 +1641,74 @@ module cx_tb;
     send(write);
     wait_done(write);
 
-    // One tag available to a master, two reads and posted writes behind them
-    reads.delete();
-    for (int m = 1; m < 3; m++) begin
-      for (int i = 0; i < 3; i++) begin
-        item = delayed(m, address(3, m, 'h600 + 8 * i), MEM_READ, i);
-        answer = scripted(3, item.addr, 4);
-        answer.retries = 6;
+    // One tag available to a master at every target: two masters hold three tags each across RETRY, the
+    // third master holds the seventh and has its other entries without a tag, with posted writes behind
+    // them. Its tagged read and its writes go on while the other two still hold their tags.
+    for (int t = 0; t < 4; t++) begin
+      holders.delete();
+      reads.delete();
+      writes.delete();
+      for (int k = 1; k < 3; k++) begin
+        for (int i = 0; i < 3; i++) begin
+          item = delayed((t + k) % 4, address(t, (t + k) % 4, 'h600 + 8 * i), MEM_READ, i);
+          answer = scripted(t, item.addr, 4);
+          answer.retries = HOLDER_RETRIES;
+          holders.push_back(item);
+          send(item);
+        end
+      end
+      wait_requests(t, target_distinct[t] + 6, 1'b1);
+      for (int i = 0; i < DTT_ENTRIES; i++) begin
+        item = delayed(t, address(t, t, 'h600 + 8 * i), MEM_READ, i);
+        if (i == 0) begin
+          answer = scripted(t, item.addr, 3);
+          answer.retries = 2;
+        end
         reads.push_back(item);
         send(item);
       end
-    end
-    wait_requests(3, target_distinct[3] + 6, 1'b1);
-    item = delayed(0, address(3, 0, 'h600), MEM_READ, 0);
-    answer = scripted(3, item.addr, 3);
-    answer.retries = 2;
-    reads.push_back(item);
-    send(item);
-    reads.push_back(delayed(0, address(3, 0, 'h608), MEM_READ, 1));
-    send(reads[$]);
-    writes.delete();
-    for (int b = 0; b < 3; b++) begin
-      writes.push_back(posted(0, address(1, 0, 'h600 + 64 * b), 4));
-      send(writes[b]);
-    end
-    wait_all(writes);
-    backplane_cycles(20);
-    foreach (writes[b]) begin
-      if (!scoreboard.east_shown.exists(writes[b].data[3])) begin
-        fail($sformatf("posted burst %0d waited behind a read that had no tag", b));
+      for (int b = 0; b < 3; b++) begin
+        writes.push_back(posted(t, address((t + 1) % 4, t, 'h600 + 64 * b), 4));
+        send(writes[b]);
       end
+      wait_done(reads[0]);
+      wait_all(writes);
+      for (int i = 0; i < 100 && !scoreboard.east_shown.exists(writes[2].data[3]); i++) begin
+        backplane_cycles(1);
+      end
+      foreach (holders[i]) begin
+        if (holders[i].done) begin
+          fail($sformatf("target %0d: %s answered before the tagged read and the writes of master %0d went on",
+                         t, holders[i].text(), t));
+          break;
+        end
+      end
+      foreach (writes[b]) begin
+        if (!scoreboard.east_shown.exists(writes[b].data[3])) begin
+          fail($sformatf("master %0d posted burst %0d waited behind a read that had no tag", t, b));
+        end
+      end
+      wait_all(holders);
+      wait_all(reads);
     end
-    wait_all(reads);
+
+    // A repeat goes out while the master's previous burst waits on its last beat at another target, and
+    // the burst still counts as taken for the read that follows it
+    for (int m = 0; m < 4; m++) begin
+      item = delayed(m, address((m + 1) % 4, m, 'h680), MEM_READ, 5);
+      answer = scripted((m + 1) % 4, item.addr, 2);
+      answer.retries = 6;
+      send(item);
+      wait_requests((m + 1) % 4, target_requests[(m + 1) % 4] + 1);
+      target_plan[m].ready_stall_after = 3;
+      write = posted(m, address(m, m, 'h680), 4);
+      send(write);
+      backplane_cycles(30);
+      target_plan[m].ready_stall_after = -1;
+      reads = '{item, delayed(m, address(m, m, 'h680), MEM_READ, 6)};
+      send(reads[1]);
+      wait_all(reads);
+    end
 
     // Target ERROR and unknown status
     item = delayed(1, address(3, 1, 'h400), CONFIG_READ, 5, 8'hFF, EXPECT_ERROR);
@@ -1691,13 +1786,17 @@ module cx_tb;
     return last_top > 2;
   endfunction
 
-  // Expired masters follow
-  function automatic bit expired_follow(string grants, byte top);
-    int served;
+  // Expired masters follow in round-robin order
+  function automatic bit expired_follow(string grants, int top);
+    string name;
+    string after;
+    int    served;
+    name   = $sformatf("%0d", top);
+    after  = $sformatf("%0d%0d%0d", (top + 1) % 4, (top + 2) % 4, (top + 3) % 4);
     served = 0;
     for (int i = 0; i + 3 < grants.len(); i++) begin
-      if (grants[i] == top) begin
-        if (grants.substr(i + 1, i + 3) != "012") begin
+      if (grants.substr(i, i) == name) begin
+        if (grants.substr(i + 1, i + 3) != after) begin
           return 1'b0;
         end
         served++;
@@ -1711,6 +1810,8 @@ module cx_tb;
       send(posted(master, address(target, master, offset + 128 * b), beats));
     end
   endtask
+
+  localparam int STREAM_LIMIT = 150;
 
   task automatic test_ordering();
     cx_transfer reads[$];
@@ -1767,6 +1868,38 @@ module cx_tb;
       end
     end
     drain();
+
+    // Reads that their target retried once go out again between the posted bursts that their master
+    // streams to another target, since the two kinds take turns and the entries go round robin, so every
+    // entry is answered well inside the limit. The master repeats only after its stream.
+    for (int t = 0; t < 4; t++) begin
+      set_timeout(t, STREAM_LIMIT);
+    end
+    config_taken();
+    for (int m = 0; m < 4; m++) begin
+      reads.delete();
+      for (int i = 0; i < DTT_ENTRIES; i++) begin
+        item = delayed(m, address((m + 1) % 4, m, 'h180 + 8 * i), MEM_READ, i);
+        item.repeat_gaps = '{300};
+        answer = scripted((m + 1) % 4, item.addr, 2);
+        answer.retries = 1;
+        reads.push_back(item);
+        send(item);
+      end
+      queue_bursts(m, m, 'h400, 16, 16);
+      wait_all(reads);
+      foreach (reads[i]) begin
+        if (reads[i].status != OK) begin
+          fail($sformatf("%s ended with status %0d while its master streamed posted bursts", reads[i].text(),
+                         reads[i].status));
+        end
+      end
+      drain();
+    end
+    for (int t = 0; t < 4; t++) begin
+      set_timeout(t, DEFAULT_TIMEOUT);
+    end
+    config_taken();
 
     // Two targets, one master
     master_ready_percent[0]    = 60;
@@ -1843,9 +1976,35 @@ module cx_tb;
     target_plan[0].ready_hold = 1'b0;
     drain();
     grants = grant_text(0, from);
-    if (!expired_follow(grants, "3")) begin
+    if (!expired_follow(grants, 3)) begin
       fail($sformatf("grants at target 0 ran %s, expected expired masters 0, 1 and 2 after each burst of 3",
                      grants));
+    end
+
+    // Expired lower level at every target and for every master: three masters at level 3 stream bursts,
+    // and the fourth, at level 0, expires while the first burst waits, so it takes the next decision
+    // ahead of the level 3 round
+    for (int t = 0; t < 4; t++) begin
+      for (int low = 0; low < 4; low++) begin
+        for (int m = 0; m < 4; m++) begin
+          set_master(m, m == low ? 0 : 3, m == low ? 8 : 255);
+        end
+        config_taken();
+        from = scoreboard.model.burst_order[t].size();
+        target_plan[t].ready_hold = 1'b1;
+        for (int k = 1; k < 4; k++) begin
+          queue_bursts((low + k) % 4, t, 'h300, 2, 16);
+        end
+        backplane_cycles(4);
+        queue_bursts(low, t, 'h300, 1, 2);
+        backplane_cycles(20);
+        target_plan[t].ready_hold = 1'b0;
+        drain();
+        grants = grant_text(t, from);
+        if (grants.substr(1, 1) != $sformatf("%0d", low)) begin
+          fail($sformatf("grants at target %0d ran %s, expected expired master %0d second", t, grants, low));
+        end
+      end
     end
     for (int m = 0; m < 4; m++) begin
       set_master(m, 0, 64);
@@ -2016,6 +2175,23 @@ module cx_tb;
     end
     byte_enable_error(2, address(3, 2, 'hC00));
     expect_error(CAUSE_BYTE_ENABLE, 2, 3, MEM_WRITE, address(3, 2, 'hC08), 0);
+
+    // Core reset just after each fabric edge that may take an error: one error is captured at most once,
+    // so ERROR_OVERFLOW stays clear whether the error was taken before the reset or lost
+    for (int edges = 1; edges <= 6; edges++) begin
+      item = posted(1, address(2, 1, 'hB00 + 'h40 * edges), 3);
+      item.be[1] = 8'h0F;
+      send(item);
+      wait_done(item);
+      repeat (edges) @(posedge clk_fabric);
+      #0.5 rst_core_n = 1'b0;
+      scoreboard.model.ports_closed();
+      core_release();
+      wait_open();
+      backplane_cycles(100);
+      ahb_expect(REG_STATUS, 32'd0, ERROR_OVERFLOW);
+      clear_errors();
+    end
   endtask
 
   // ==========================================================================
@@ -2026,6 +2202,18 @@ module cx_tb;
     @(posedge clk_fabric);
     #3.3 rst_fabric_n = 1'b0;
   endtask
+
+  // The release passes two synchronizer stages, and ahb_hreadyout rises one fabric cycle after them
+  always @(posedge rst_fabric_n) begin
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(posedge clk_fabric);
+      #1.0;
+      if (ahb_hreadyout != (edge_count == 3)) begin
+        fail($sformatf("ahb_hreadyout is %0d at fabric edge %0d after the fabric reset ends", ahb_hreadyout,
+                       edge_count));
+      end
+    end
+  end
 
   task automatic fabric_release();
     @(posedge clk_fabric);
