@@ -104,9 +104,14 @@ module cx_target_bfm
     end
     target_requests[TARGET]++;
     target_last_tag[TARGET] = int'(req_tag);
+    target_tags[TARGET].push_back(int'(req_tag));
     if (!seen.exists(req_addr)) begin
       seen[req_addr] = 1'b1;
       target_distinct[TARGET]++;
+    end
+
+    if (plan.silent_tags[req_tag]) begin
+      return;
     end
 
     // Scripted or default answer

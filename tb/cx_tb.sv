@@ -742,6 +742,31 @@ module cx_tb;
     send(posted(0, 32'h3FFF_FFC0, 16));
     send(posted(3, 32'hFFFF_FFC8, 16));
 
+    // Crossbar isolation: one master leaves a posted and then a delayed beat of all ones in its beat
+    // register, and the other masters send beats of zeros to every target, which arrive without a one
+    for (int ones = 0; ones < 4; ones++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        if (kind == 0) begin
+          item = posted(ones, {2'(ones), 30'h3FFF_FFFF}, 1, 8'hFF, 8'hFF, MEM_WRITE_INV);
+        end else begin
+          item = delayed(ones, {2'(ones), 30'h3FFF_FFF8}, IO_WRITE, 7);
+        end
+        item.data[0] = '1;
+        item.tag     = 3'd7;
+        send(item);
+        drain();
+        for (int m = 1; m < 4; m++) begin
+          for (int t = 0; t < 4; t++) begin
+            item = posted((ones + m) % 4, {2'(t), 30'd0}, 2, 8'h00, 8'hFF);
+            item.data = '{64'd0, 64'd0};
+            item.tag  = 3'd0;
+            send(item);
+          end
+        end
+        drain();
+      end
+    end
+
     // Every delayed command
     codes = '{INTERRUPT_ACK, SPECIAL_CYCLE, IO_READ, IO_WRITE, 4'h4, 4'h5, MEM_READ, 4'h8, 4'h9, CONFIG_READ,
               CONFIG_WRITE, MEM_READ_MULT, 4'hD, MEM_READ_LINE};
@@ -1177,17 +1202,19 @@ module cx_tb;
     config_taken();
     scoreboard.model.allow_timeouts = 1'b1;
 
-    // Stall on first beat
-    withdrawals = scoreboard.withdrawals;
-    target_plan[1].ready_hold = 1'b1;
-    first = posted(0, address(1, 0, 'h000), 4);
-    send(first);
-    wait_withdrawn(withdrawals + 1);
-    check_stood(1, LIMIT);
-    target_plan[1].ready_hold = 1'b0;
-    send(posted(1, address(1, 1, 'h000), 4));
-    drain();
-    expect_error(CAUSE_REQUEST_STALL, 0, 1, MEM_WRITE, first.addr, 0);
+    // Stall on first beat, for every master
+    for (int m = 0; m < 4; m++) begin
+      withdrawals = scoreboard.withdrawals;
+      target_plan[(m + 1) % 4].ready_hold = 1'b1;
+      first = posted(m, address((m + 1) % 4, m, 'h000), 4);
+      send(first);
+      wait_withdrawn(withdrawals + 1);
+      check_stood((m + 1) % 4, LIMIT);
+      target_plan[(m + 1) % 4].ready_hold = 1'b0;
+      send(posted((m + 1) % 4, address((m + 1) % 4, (m + 1) % 4, 'h000), 4));
+      drain();
+      expect_error(CAUSE_REQUEST_STALL, m, (m + 1) % 4, MEM_WRITE, first.addr, 0);
+    end
 
     // Stall on middle beat
     withdrawals = scoreboard.withdrawals;
@@ -1204,22 +1231,32 @@ module cx_tb;
     end
     expect_error(CAUSE_REQUEST_STALL, 0, 2, MEM_WRITE, first.addr, 0);
 
-    // Stalled closing beat, then the target recovers
-    withdrawals = scoreboard.withdrawals;
-    closings    = scoreboard.model.closing_beats;
-    target_plan[2].ready_stall_after = 6;
-    first = posted(0, address(2, 0, 'h100), 16);
-    send(first);
-    wait_withdrawn(withdrawals + 1);
-    send(posted(3, address(2, 3, 'h100), 4));
-    wait_withdrawn(withdrawals + 2);
-    target_plan[2].ready_stall_after = -1;
-    send(posted(1, address(2, 1, 'h100), 4));
-    drain();
-    if (scoreboard.model.closing_beats != closings + 1) begin
-      fail("a closing beat that timed out was not taken once its target recovered");
+    // Stalled closing beat at every target: it waits off the link for the next granted transaction, and
+    // is taken once the target recovers
+    for (int t = 0; t < 4; t++) begin
+      withdrawals = scoreboard.withdrawals;
+      closings    = scoreboard.model.closing_beats;
+      target_plan[t].ready_stall_after = 6;
+      first = posted(0, address(t, 0, 'h100), 16);
+      send(first);
+      wait_withdrawn(withdrawals + 1);
+      send(posted(3, address(t, 3, 'h100), 4));
+      wait_withdrawn(withdrawals + 2);
+      for (int i = 0; i < 2 * LIMIT; i++) begin
+        backplane_cycles(1);
+        if (tgt_req_valid[t]) begin
+          fail($sformatf("target %0d presented a beat after its closing beat timed out, with nothing granted", t));
+          break;
+        end
+      end
+      target_plan[t].ready_stall_after = -1;
+      send(posted(1, address(t, 1, 'h100), 4));
+      drain();
+      if (scoreboard.model.closing_beats != closings + 1) begin
+        fail($sformatf("a closing beat that timed out at target %0d was not taken once it recovered", t));
+      end
+      expect_error(CAUSE_REQUEST_STALL, 0, t, MEM_WRITE, first.addr, 1);
     end
-    expect_error(CAUSE_REQUEST_STALL, 0, 2, MEM_WRITE, first.addr, 1);
 
     // Stopped target with a closing beat owed and posted writes behind it
     withdrawals = scoreboard.withdrawals;
@@ -1722,28 +1759,45 @@ module cx_tb;
     drain();
     check_capture();
 
-    // Endlessly retried reads filling a master's entries, then another master's write
-    set_timeout(0, 40);
-    config_taken();
+    // Endlessly retried reads filling a master's entries at every target, then another master's write
     scoreboard.model.allow_timeouts = 1'b1;
-    reads.delete();
-    for (int i = 0; i < DTT_ENTRIES; i++) begin
-      item = delayed(0, address(0, 0, 'h500 + 8 * i), MEM_READ, i, 8'hFF, EXPECT_ERROR);
-      answer = scripted(0, item.addr, 2);
+    for (int t = 0; t < 4; t++) begin
+      set_timeout(t, 40);
+      config_taken();
+      reads.delete();
+      for (int i = 0; i < DTT_ENTRIES; i++) begin
+        item = delayed(0, address(t, 0, 'h500 + 8 * i), MEM_READ, i, 8'hFF, EXPECT_ERROR);
+        answer = scripted(t, item.addr, 2);
+        answer.retries = 1 << 30;
+        reads.push_back(item);
+        send(item);
+      end
+      wait_requests(t, target_distinct[t] + DTT_ENTRIES, 1'b1);
+      write = delayed(1, address(t, 1, 'h500), IO_WRITE, 0);
+      send(write);
+      wait_done(write, 60);
+      wait_all(reads);
+      drain();
+      expect_error_from(0, t, 1);
+      backplane_cycles(120);
+
+      // A retried read that cannot go out again before its time runs out, because a burst that pauses
+      // under the limit holds the link, is ended while it waits
+      item = delayed(0, address(t, 0, 'h540), MEM_READ, 5, 8'hFF, EXPECT_ERROR);
+      answer = scripted(t, item.addr, 8);
       answer.retries = 1 << 30;
-      reads.push_back(item);
       send(item);
+      wait_requests(t, target_requests[t] + 1);
+      write = posted(1, address(t, 1, 'h540), 16);
+      write.pause_after  = 2;
+      write.pause_cycles = 30;
+      send(write);
+      wait_done(item);
+      drain();
+      expect_error(CAUSE_COMPLETION_STALL, 0, t, MEM_READ, item.addr, 0);
+      set_timeout(t, DEFAULT_TIMEOUT);
+      config_taken();
     end
-    wait_requests(0, target_distinct[0] + DTT_ENTRIES, 1'b1);
-    write = delayed(1, address(0, 1, 'h500), IO_WRITE, 0);
-    send(write);
-    wait_done(write, 60);
-    wait_all(reads);
-    drain();
-    expect_error_from(0, 0, 1);
-    backplane_cycles(120);
-    set_timeout(0, DEFAULT_TIMEOUT);
-    config_taken();
     scoreboard.model.allow_timeouts = 1'b0;
   endtask
 
@@ -2086,8 +2140,13 @@ module cx_tb;
 
   task automatic test_reset_core();
     cx_transfer item;
+    cx_transfer reads[$];
     longint     opened;
     real        offsets[4];
+    int         discarded;
+    int         tags_from;
+    int         tags[$];
+    int         even_tags[$];
 
     offsets = '{0.5, 3.0, 4.25, 6.75};
     for (int t = 0; t < 4; t++) begin
@@ -2192,6 +2251,48 @@ module cx_tb;
       ahb_expect(REG_STATUS, 32'd0, ERROR_OVERFLOW);
       clear_errors();
     end
+
+    // Late answers to the even tags only, at every target: each frees its own tag at once and the odd
+    // tags stay retired, so four new reads take exactly the even tags
+    even_tags = '{0, 2, 4, 6};
+    for (int t = 0; t < 4; t++) begin
+      set_timeout(t, 200);
+    end
+    config_taken();
+    for (int t = 0; t < 4; t++) begin
+      target_plan[t].hold_answers = 1'b1;
+      target_plan[t].silent_tags  = 8'hAA;
+      for (int i = 0; i < 8; i++) begin
+        send(delayed(i % 4, address(t, i % 4, 'h580 + 8 * i), MEM_READ, i / 4));
+      end
+      wait_requests(t, target_requests[t] + 8);
+      core_assert(3.0);
+      core_release();
+      wait_open();
+      discarded = scoreboard.model.discarded_completions;
+      target_plan[t].hold_answers = 1'b0;
+      for (int i = 0; i < 100 && scoreboard.model.discarded_completions < discarded + 4; i++) begin
+        backplane_cycles(1);
+      end
+      target_plan[t].silent_tags = 8'h00;
+      tags_from = target_tags[t].size();
+      reads.delete();
+      for (int m = 0; m < 4; m++) begin
+        reads.push_back(delayed(m, address(t, m, 'h5C0), MEM_READ, 2));
+        void'(scripted(t, reads[m].addr, 20));
+        send(reads[m]);
+      end
+      wait_all(reads);
+      tags = target_tags[t][tags_from:$];
+      tags.sort();
+      if (tags != even_tags) begin
+        fail($sformatf("target %0d gave tags %p after late answers to the even tags", t, tags));
+      end
+    end
+    for (int t = 0; t < 4; t++) begin
+      set_timeout(t, DEFAULT_TIMEOUT);
+    end
+    config_taken();
   endtask
 
   // ==========================================================================

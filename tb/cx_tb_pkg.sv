@@ -252,6 +252,7 @@ package cx_tb_pkg;
     int         pause_percent     = 0;
     logic [3:0] default_status    = OK;
     bit         hold_answers      = 1'b0;
+    logic [7:0] silent_tags       = 8'h00;
     cx_answer   script[logic [31:0]];
   endclass
 
@@ -262,6 +263,7 @@ package cx_tb_pkg;
   int target_requests[4] = '{0, 0, 0, 0};
   int target_last_tag[4] = '{0, 0, 0, 0};
   int target_distinct[4] = '{0, 0, 0, 0};
+  int target_tags[4][$];
 
   // ==========================================================================
   // AHB-Lite accesses
