@@ -1182,6 +1182,7 @@ module cx_tb;
   endtask
 
   task automatic test_timeout();
+    int         requests;
     cx_transfer first;
     cx_transfer other;
     cx_transfer later;
@@ -1202,18 +1203,20 @@ module cx_tb;
     config_taken();
     scoreboard.model.allow_timeouts = 1'b1;
 
-    // Stall on first beat, for every master
-    for (int m = 0; m < 4; m++) begin
-      withdrawals = scoreboard.withdrawals;
-      target_plan[(m + 1) % 4].ready_hold = 1'b1;
-      first = posted(m, address((m + 1) % 4, m, 'h000), 4);
-      send(first);
-      wait_withdrawn(withdrawals + 1);
-      check_stood((m + 1) % 4, LIMIT);
-      target_plan[(m + 1) % 4].ready_hold = 1'b0;
-      send(posted((m + 1) % 4, address((m + 1) % 4, (m + 1) % 4, 'h000), 4));
-      drain();
-      expect_error(CAUSE_REQUEST_STALL, m, (m + 1) % 4, MEM_WRITE, first.addr, 0);
+    // Stall on first beat, for every master at every target
+    for (int t = 0; t < 4; t++) begin
+      for (int m = 0; m < 4; m++) begin
+        withdrawals = scoreboard.withdrawals;
+        target_plan[t].ready_hold = 1'b1;
+        first = posted(m, address(t, m, 'h000), 4);
+        send(first);
+        wait_withdrawn(withdrawals + 1);
+        check_stood(t, LIMIT);
+        target_plan[t].ready_hold = 1'b0;
+        send(posted((m + 1) % 4, address(t, (m + 1) % 4, 'h000), 4));
+        drain();
+        expect_error(CAUSE_REQUEST_STALL, m, t, MEM_WRITE, first.addr, 0);
+      end
     end
 
     // Stall on middle beat
@@ -1514,6 +1517,53 @@ module cx_tb;
       set_timeout(t, LIMIT);
       config_taken();
       backplane_cycles(3 * LIMIT);
+    end
+
+    // Eight unanswered reads at every target, two from each master, end one after another as the oldest,
+    // each with its own ERROR
+    for (int t = 0; t < 4; t++) begin
+      reads.delete();
+      for (int i = 0; i < 8; i++) begin
+        first = delayed(i % 4, address(t, i % 4, 'hD40 + 8 * i), MEM_READ, i / 4, 8'hFF, EXPECT_ERROR);
+        void'(scripted(t, first.addr, 0, 1'b1));
+        reads.push_back(first);
+        send(first);
+      end
+      wait_all(reads);
+      backplane_cycles(3 * LIMIT);
+      clear_errors();
+    end
+
+    // A low tag taken again after tag 4 was freed, by the youngest read, is the last oldest: it ends with
+    // its own ERROR and frees one limit later, at every target and for each of the tags 0 to 3
+    for (int t = 0; t < 4; t++) begin
+      for (int low = 0; low < 4; low++) begin
+        reads.delete();
+        target_plan[t].silent_tags = 8'h1F & ~(8'h10 | 8'(1 << low));
+        requests = target_requests[t];
+        for (int i = 0; i <= 4; i++) begin
+          first = delayed(i % 4, address(t, i % 4, 'hD80 + 'h40 * low + 8 * i), MEM_READ, 4, 8'hFF,
+                          EXPECT_EITHER);
+          void'(scripted(t, first.addr, 16));
+          reads.push_back(first);
+          send(first);
+        end
+        wait_requests(t, requests + 5);
+        for (int i = 0; i < 40 && target_busy[t] > 0; i++) begin
+          backplane_cycles(1);
+        end
+        later = delayed(1, address(t, 1, 'hDC0 + 'h40 * low), MEM_READ, 5, 8'hFF, EXPECT_ERROR);
+        void'(scripted(t, later.addr, 0, 1'b1));
+        send(later);
+        wait_requests(t, target_requests[t] + 1);
+        target_plan[t].silent_tags = 8'h00;
+        expect_tag(t, low, "youngest read after tag 4 was freed");
+        wait_all(reads);
+        wait_done(later);
+        backplane_cycles(3 * LIMIT);
+        clear_errors();
+        freed_tag(t, 'hDC0 + 'h40 * low, 6, 0, "tag 0 freed after the last oldest");
+      end
     end
 
     // Four monitors at once
