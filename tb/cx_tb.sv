@@ -1183,6 +1183,7 @@ module cx_tb;
 
   task automatic test_timeout();
     int         requests;
+    logic [7:0] pair_sets[$];
     cx_transfer first;
     cx_transfer other;
     cx_transfer later;
@@ -1532,6 +1533,32 @@ module cx_tb;
       wait_all(reads);
       backplane_cycles(3 * LIMIT);
       clear_errors();
+    end
+
+    // Unanswered reads on a chosen set of tags, the reads on the tags between them answered: each ends
+    // with its own ERROR as it becomes the oldest, at every target, for every pair of tags two or more
+    // apart within some set
+    pair_sets = '{8'h55, 8'hAA, 8'h49, 8'h92, 8'h24, 8'h11, 8'h22, 8'h44, 8'h88, 8'h21, 8'h42, 8'h84, 8'h41,
+                  8'h82, 8'h81};
+    for (int t = 0; t < 4; t++) begin
+      foreach (pair_sets[k]) begin
+        reads.delete();
+        requests = target_requests[t];
+        target_plan[t].silent_tags  = pair_sets[k];
+        target_plan[t].hold_answers = 1'b1;
+        for (int i = 0; i < 8 && pair_sets[k] >> i != 8'd0; i++) begin
+          first = delayed(i % 4, address(t, i % 4, 'h400 + 'h40 * k + 8 * i), MEM_READ, 7, 8'hFF, EXPECT_EITHER);
+          void'(scripted(t, first.addr, 2));
+          reads.push_back(first);
+          send(first);
+        end
+        wait_requests(t, requests + reads.size());
+        target_plan[t].hold_answers = 1'b0;
+        wait_all(reads);
+        backplane_cycles(2 * LIMIT + 4);
+        target_plan[t].silent_tags = 8'h00;
+        clear_errors();
+      end
     end
 
     // A low tag taken again after tag 4 was freed, by the youngest read, is the last oldest: it ends with
@@ -2612,7 +2639,7 @@ module cx_tb;
   endfunction
 
   string test_name = "basic";
-  int    watchdog_us = 300;
+  int    watchdog_us = 600;
 
   initial begin
     int unsigned seed;
