@@ -16,15 +16,19 @@ SDC_FILES   := $(shell jq -r '.flow.sdc[]' $(DESIGN_JSON))
 
 include flow/config.mk
 -include model/model.mk
+include scripts/compare.mk
+include scripts/checks.mk
 
 OPENROAD    = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 export TOP KIT RTL_FILES SDC_FILES BUILD THREADS
 export SYNTH_LIBS MACRO_LIBS DONT_USE_CELLS TIE_HIGH TIE_LOW PASS_BUFFER
 export ABC_DRIVER ABC_LOAD_FF CLOCK_PERIOD_PS
-export KIT_DIR TECH_LEF CELL_LEF MACRO_LEF SLOW_LIBS SLOW_MACRO_LIBS SRAM
+export KIT_DIR TECH_LEF CELL_LEF MACRO_LEF SLOW_LIBS SLOW_MACRO_LIBS FAST_LIBS FAST_MACRO_LIBS SRAM
 export CORE_UTILIZATION CORE_ASPECT DIE_MARGIN MACRO_WEST_GAP MACRO_CHANNEL
 export MACRO_BACK_GAP MACRO_HALO_X MACRO_HALO_Y PIN_ORDER SCAN_CHAINS ROUTING_LAYERS
-export PLACE_DENSITY TIMING_DRIVEN
+export PLACE_DENSITY TIMING_DRIVEN REPEATER_DONT_USE
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_WIRE_LAYER HOLD_MARGIN
+export FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -43,7 +47,16 @@ settings_pdn        =
 inputs_global_place = $(BUILD)/pdn.odb $(SDC_FILES) flow/open.tcl flow/global_place.tcl flow/scan_chains.tcl
 settings_global_place = PLACE_DENSITY TIMING_DRIVEN
 inputs_place        = $(BUILD)/global_place.odb $(SDC_FILES) flow/open.tcl flow/place.tcl
-settings_place      =
+settings_place      = REPEATER_DONT_USE
+inputs_cts          = $(BUILD)/place.odb $(FAST_MACRO_LIBS) $(SDC_FILES) flow/open.tcl flow/cts.tcl
+settings_cts        = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+                      CTS_BUF_DISTANCE CTS_WIRE_LAYER HOLD_MARGIN REPEATER_DONT_USE FAST_LIBS
+inputs_global_route = $(BUILD)/cts.odb $(SDC_FILES) flow/open.tcl flow/global_route.tcl
+settings_global_route = HOLD_MARGIN REPEATER_DONT_USE ANTENNA_CELL
+inputs_route        = $(BUILD)/global_route.odb $(SDC_FILES) flow/open.tcl flow/route.tcl
+settings_route      = FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
+inputs_finish       = $(BUILD)/route.odb $(SDC_FILES) flow/open.tcl flow/finish.tcl
+settings_finish     = FILL_CELLS
 
 $(BUILD)/stamps/%.sha: FORCE
 	@mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
@@ -54,6 +67,10 @@ $(BUILD)/stamps/floorplan.sha:    | $(BUILD)/synth.v $(SLOW_MACRO_LIBS)
 $(BUILD)/stamps/pdn.sha:          | $(BUILD)/floorplan.odb
 $(BUILD)/stamps/global_place.sha: | $(BUILD)/pdn.odb
 $(BUILD)/stamps/place.sha:        | $(BUILD)/global_place.odb
+$(BUILD)/stamps/cts.sha:          | $(BUILD)/place.odb $(FAST_MACRO_LIBS)
+$(BUILD)/stamps/global_route.sha: | $(BUILD)/cts.odb
+$(BUILD)/stamps/route.sha:        | $(BUILD)/global_route.odb
+$(BUILD)/stamps/finish.sha:       | $(BUILD)/route.odb
 
 FORCE:
 
@@ -86,16 +103,50 @@ $(BUILD)/global_place.odb: $(BUILD)/stamps/global_place.sha
 $(BUILD)/place.odb: $(BUILD)/stamps/place.sha
 	$(call run,$(OPENROAD) flow/place.tcl,place)
 
+$(BUILD)/cts.odb: $(BUILD)/stamps/cts.sha
+	$(call run,$(OPENROAD) flow/cts.tcl,cts)
+
+$(BUILD)/global_route.odb: $(BUILD)/stamps/global_route.sha
+	$(call run,$(OPENROAD) flow/global_route.tcl,global_route)
+
+$(BUILD)/route.odb: $(BUILD)/stamps/route.sha
+	$(call run,$(OPENROAD) flow/route.tcl,route)
+
+$(BUILD)/final.odb: $(BUILD)/stamps/finish.sha
+	$(call run,$(OPENROAD) flow/finish.tcl,finish)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
+	$(call run,klayout -zz -r flow/stream.py,stream)
+
+# Block timing views, one session for each corner
+$(BUILD)/final_slow.lib: LIBS = $(SLOW_LIBS) $(SLOW_MACRO_LIBS)
+$(BUILD)/final_typ.lib:  LIBS = $(TYP_LIBS) $(TYP_MACRO_LIBS)
+$(BUILD)/final_fast.lib: LIBS = $(FAST_LIBS) $(FAST_MACRO_LIBS)
+$(BUILD)/final_%.lib: $(BUILD)/final.odb $(FAST_MACRO_LIBS) $(TYP_MACRO_LIBS) flow/timing_model.tcl
+	CORNER=$* LIBS="$(LIBS)" $(call run,$(OPENROAD) flow/timing_model.tcl,timing_model_$*)
+
+# One stage again on the database that the last one saved, by hand
+stage-%:
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(call run,$(OPENROAD) flow/$*.tcl,$*)
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth synth-sky130 floorplan pdn global-place place check-floorplan early ci-flow ci
+.PHONY: synth synth-sky130 floorplan pdn global-place place cts global-route route finish gds views
+.PHONY: check-floorplan early ci-flow ci signoff
 
 synth:        $(BUILD)/synth.v
 floorplan:    $(BUILD)/floorplan.odb
 pdn:          $(BUILD)/pdn.odb
 global-place: $(BUILD)/global_place.odb
 place:        $(BUILD)/place.odb
+cts:          $(BUILD)/cts.odb
+global-route: $(BUILD)/global_route.odb
+route:        $(BUILD)/route.odb
+finish:       $(BUILD)/final.odb
+gds:          $(BUILD)/final.gds
+views:        $(BUILD)/final.gds $(foreach corner,slow typ fast,$(BUILD)/final_$(corner).lib)
 
 synth-sky130:
 	$(MAKE) synth DESIGN=cerium_xbar_sky130 DESIGN_JSON=designs/cerium_xbar_sky130.json \
@@ -117,3 +168,27 @@ ci:
 	$(MAKE) synth-sky130
 	signoff run signoff/cerium_xbar_sky130.toml --early build/cerium_xbar_sky130/synth.v \
 	    --out build/signoff/early_sky130 -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level from a clean checkout to GDS, the sign-off command on both, and
+# the project's own checks. Each step runs whatever failed before it, and
+# the target fails at the end if any did.
+SIGNOFF_STEPS = signoff-block signoff-reference check-floorplan scan-sim xcheck \
+                clock-report utilization compare-logs
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) $$step ODB=$(BUILD)/final.odb NETLIST=$(BUILD)/final.v CLOCK_DB=$(BUILD)/final.odb \
+	        || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff steps failed:$$failed"; exit 1; fi
+
+signoff-block: views
+	signoff run signoff/cerium_xbar.toml -j $(THREADS)
+
+signoff-reference:
+	$(MAKE) synth-sky130
+	signoff run signoff/cerium_xbar_sky130.toml --only function,logic -j $(THREADS)

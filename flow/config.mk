@@ -6,56 +6,79 @@
 # Kit views
 # ----------------------------------------------------------------------------
 ifeq ($(KIT),sky130hd)
-KIT_DIR          = $(FLOW_HOME)/platforms/sky130hd
-SRAM_DIR         = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-SYNTH_LIBS       = $(KIT_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-MACRO_LIBS       = $(SRAM_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
-DONT_USE_CELLS   = *probe* *lpflow*
-TIE_HIGH         = sky130_fd_sc_hd__conb_1 HI
-TIE_LOW          = sky130_fd_sc_hd__conb_1 LO
-PASS_BUFFER      = sky130_fd_sc_hd__buf_2 A X
-ABC_DRIVER       = sky130_fd_sc_hd__buf_4
+KIT_DIR              = $(FLOW_HOME)/platforms/sky130hd
+SRAM_DIR             = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SYNTH_LIBS           = $(KIT_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+MACRO_LIBS           = $(SRAM_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+DONT_USE_CELLS       = *probe* *lpflow*
+TIE_HIGH             = sky130_fd_sc_hd__conb_1 HI
+TIE_LOW              = sky130_fd_sc_hd__conb_1 LO
+PASS_BUFFER          = sky130_fd_sc_hd__buf_2 A X
+ABC_DRIVER           = sky130_fd_sc_hd__buf_4
 else
-KIT_DIR          = $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM             = RM_IHPSG13_1P_256x64_c2_bm_bist
-TECH_LEF         = $(KIT_DIR)/lef/sg13g2_tech.lef
-CELL_LEF         = $(KIT_DIR)/lef/sg13g2_stdcell.lef
-MACRO_LEF        = $(KIT_DIR)/lef/$(SRAM).lef
-SLOW_LIBS        = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SYNTH_LIBS       = $(SLOW_LIBS)
-MACRO_LIBS       = $(KIT_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
-SLOW_MACRO_LIBS  = $(BUILD)/kit/$(SRAM)_slow_1p08V_125C.lib
-DONT_USE_CELLS   = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
-TIE_HIGH         = sg13g2_tiehi L_HI
-TIE_LOW          = sg13g2_tielo L_LO
-PASS_BUFFER      = sg13g2_buf_1 A X
-ABC_DRIVER       = sg13g2_buf_4
+KIT_DIR              = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM                 = RM_IHPSG13_1P_256x64_c2_bm_bist
+TECH_LEF             = $(KIT_DIR)/lef/sg13g2_tech.lef
+CELL_LEF             = $(KIT_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEF            = $(KIT_DIR)/lef/$(SRAM).lef
+SLOW_LIBS            = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SYNTH_LIBS           = $(SLOW_LIBS)
+MACRO_LIBS           = $(KIT_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+SLOW_MACRO_LIBS      = $(BUILD)/kit/$(SRAM)_slow_1p08V_125C.lib
+FAST_LIBS            = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+FAST_MACRO_LIBS      = $(BUILD)/kit/$(SRAM)_fast_1p32V_m55C.lib
+TYP_LIBS             = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TYP_MACRO_LIBS       = $(BUILD)/kit/$(SRAM)_typ_1p20V_25C.lib
+DONT_USE_CELLS       = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+TIE_HIGH             = sg13g2_tiehi L_HI
+TIE_LOW              = sg13g2_tielo L_LO
+PASS_BUFFER          = sg13g2_buf_1 A X
+ABC_DRIVER           = sg13g2_buf_4
 endif
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-CLOCK_PERIOD_PS  = 7500
-ABC_LOAD_FF      = 6
+CLOCK_PERIOD_PS      = 7500
+ABC_LOAD_FF          = 6
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-CORE_UTILIZATION = 0.46
-CORE_ASPECT      = 0.5
-DIE_MARGIN       = 10
-MACRO_WEST_GAP   = 150
-MACRO_CHANNEL    = 80
-MACRO_BACK_GAP   = 10
-MACRO_HALO_X     = 10
-MACRO_HALO_Y     = 5
-PIN_ORDER        = flow/pin_order.cfg
-ROUTING_LAYERS   = Metal2-Metal5
-SCAN_CHAINS      = 16
+CORE_UTILIZATION     = 0.46
+CORE_ASPECT          = 0.5
+DIE_MARGIN           = 10
+MACRO_WEST_GAP       = 150
+MACRO_CHANNEL        = 80
+MACRO_BACK_GAP       = 10
+MACRO_HALO_X         = 10
+MACRO_HALO_Y         = 5
+PIN_ORDER            = flow/pin_order.cfg
+ROUTING_LAYERS       = Metal2-Metal5
+SCAN_CHAINS          = 16
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-PLACE_DENSITY    = 0.62
-TIMING_DRIVEN    = 1
-THREADS          = 8
+PLACE_DENSITY        = 0.62
+TIMING_DRIVEN        = 1
+REPEATER_DONT_USE    = sg13g2_buf_1 sg13g2_buf_2
+THREADS              = 8
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+CTS_BUFFERS          = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_ROOT_BUFFER      = sg13g2_buf_16
+CTS_CLUSTER_SIZE     = 8
+CTS_CLUSTER_DIAMETER = 100
+CTS_BUF_DISTANCE     = 400
+CTS_WIRE_LAYER       = Metal5
+HOLD_MARGIN          = 0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+ANTENNA_CELL         = sg13g2_antennanp
+ROUTE_ITERATIONS     = 64

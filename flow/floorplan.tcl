@@ -153,7 +153,7 @@ proc expand_port {name} {
     set bits {}
     foreach bterm [$::block getBTerms] {
         set bit [$bterm getName]
-        if {[regexp {^(.*)\\\[(\d+)\\\]$} $bit -> bus index] && $bus eq $name} {
+        if {[regexp {^(.*)\[(\d+)\]$} $bit -> bus index] && $bus eq $name} {
             lappend bits [list $index $bit]
         }
     }

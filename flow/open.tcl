@@ -11,6 +11,17 @@ proc read_slow_liberty {} {
     }
 }
 
+# Slow and fast corners together, for the stages that repair hold
+proc read_corner_liberty {} {
+    define_corners slow fast
+    foreach lib [concat $::env(SLOW_LIBS) $::env(SLOW_MACRO_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+}
+
 # A name in the SDC that matches nothing is only a warning in OpenSTA, so the
 # output of read_sdc is searched for it and the stage stops.
 proc read_constraints {} {
@@ -64,13 +75,85 @@ proc instance_area {} {
     return [list $cells $macros]
 }
 
-proc open_checkpoint {name} {
-    read_slow_liberty
+# Port budgets count from the clock tree once it is built, so the SDC reads
+# the flag before it sets them
+proc open_checkpoint {name {corners slow}} {
+    if {$corners eq "both"} {
+        read_corner_liberty
+    } else {
+        read_slow_liberty
+    }
     read_db $::build/$name.odb
+    set ::clock_tree_built [expr {$name ni {floorplan pdn global_place place}}]
     read_constraints
     source $::env(KIT_DIR)/setRC.tcl
 }
 
 proc save_checkpoint {name} {
     write_db $::build/$name.odb
+}
+
+# ----------------------------------------------------------------------------
+# Repair after the clock tree
+# ----------------------------------------------------------------------------
+# The two smallest buffers stay out of setup repair, which strung dozens of
+# them on nets across the die. The scan enable and test mode are freed for
+# hold repair, so that the shift paths between chained flops get hold
+# buffers too.
+proc repair_setup_and_hold {} {
+    repair_design -match_cell_footprint
+    set_dont_use $::env(REPEATER_DONT_USE)
+    repair_timing -setup -repair_tns 100
+    unset_dont_use $::env(REPEATER_DONT_USE)
+
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# ----------------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------------
+# Worst and total negative slack of the endpoints that a clock captures
+proc clock_slack {clock delay} {
+    set worst 0.0
+    set total 0.0
+    foreach path [find_timing_paths -path_group $clock -path_delay $delay \
+                      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+        set slack [expr {[$path slack] * 1e9}]
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack}]
+    }
+    return [list $worst $total]
+}
+
+proc report_stage_timing {stage} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    lassign [instance_area] cell_area macro_area
+
+    set summary [open $::build/reports/$stage.summary.txt w]
+    puts $summary [format "cell_area_um2     %.0f" $cell_area]
+    puts $summary [format "utilization_pct   %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+    foreach clock {clk_core clk_fabric} {
+        lassign [clock_slack $clock max] worst total
+        puts $summary [format "%-10s  setup wns %8.3f ns  tns %10.3f ns" $clock $worst $total]
+        lassign [clock_slack $clock min] worst total
+        puts $summary [format "%-10s  hold  wns %8.3f ns  tns %10.3f ns" $clock $worst $total]
+    }
+    close $summary
+    puts [exec cat $::build/reports/$stage.summary.txt]
+
+    set report $::build/reports/$stage.timing.txt
+    file delete $report
+    foreach clock {clk_core clk_fabric} {
+        report_checks -path_group $clock -path_delay max -group_path_count 5 \
+            -fields {slew capacitance fanout} -digits 3 >> $report
+    }
+    report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }

@@ -25,7 +25,11 @@ repair_design -match_cell_footprint
 # repair_design meets the fanout limit of 8 with chains of small buffers on
 # wide nets, which leaves the slow corner short. The repair runs on the global
 # placement, because on a legal placement it stalled well short of that.
+# The two smallest buffers are kept out of it, because it strung about 30 of
+# them in a row on each net that crosses the die.
+set_dont_use $::env(REPEATER_DONT_USE)
 repair_timing -setup -repair_tns 100 -verbose
+unset_dont_use $::env(REPEATER_DONT_USE)
 
 # The new buffers and sizes leave a few slews just over the limit
 repair_design -match_cell_footprint
@@ -50,39 +54,7 @@ set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 check_constraints place
 
-# Worst and total negative setup slack of the endpoints that a clock captures
-proc clock_slack {clock} {
-    set worst 0.0
-    set total 0.0
-    foreach path [find_timing_paths -path_group $clock -path_delay max \
-                      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
-        set slack [expr {[$path slack] * 1e9}]
-        set worst [expr {min($worst, $slack)}]
-        set total [expr {$total + $slack}]
-    }
-    return [list $worst $total]
-}
-
-set report $build/reports/place.timing.txt
-file delete $report
-set summary [open $build/reports/place.summary.txt w]
-lassign [instance_area] cell_area macro_area
-set core [[ord::get_db_block] getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]
-puts $summary [format "cell_area_um2     %.0f" $cell_area]
-puts $summary [format "utilization_pct   %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
-foreach clock {clk_core clk_fabric} {
-    lassign [clock_slack $clock] worst total
-    puts $summary [format "%-10s  wns %8.3f ns  tns %10.3f ns" $clock $worst $total]
-}
-close $summary
-puts [exec cat $build/reports/place.summary.txt]
-foreach clock {clk_core clk_fabric} {
-    report_checks -path_group $clock -path_delay max -group_path_count 5 \
-        -fields {slew capacitance fanout} -digits 3 >> $report
-}
-report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_stage_timing place
 
 # ----------------------------------------------------------------------------
 # Picture

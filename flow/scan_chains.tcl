@@ -5,7 +5,7 @@
 set block [ord::get_db_block]
 
 proc port_net {name} {
-    set bterm [$::block findBTerm [string map {[ \\[ ] \\]} $name]]
+    set bterm [$::block findBTerm $name]
     if {$bterm eq "NULL"} {
         utl::error FLW 30 "no port $name"
     }
@@ -29,7 +29,7 @@ proc output_net {inst} {
 
 # A port still tied low by synthesis is cut from its tie cell
 proc drive_port {name net} {
-    set bterm [$::block findBTerm [string map {[ \\[ ] \\]} $name]]
+    set bterm [$::block findBTerm $name]
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
@@ -104,6 +104,37 @@ foreach {clock count} {clk_core 15 clk_fabric 1} {
     }
 }
 
+# A chain ends on a flop with a reset, so that scan_out is known from reset
+# in the functional mode. The nearest such flop from the east end is moved
+# there, never a synchronizer stage, which must stay in its pair.
+proc has_reset {inst} {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [expr {![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]}]
+        }
+    }
+    return 0
+}
+
+set ended {}
+foreach chain $chains {
+    for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
+        set inst [lindex $chain $position]
+        if {[has_reset $inst] && ![string match *first_stage* [$inst getName]] && $inst ni $followers} {
+            break
+        }
+    }
+    if {$position < 0} {
+        utl::error FLW 31 "chain of [[lindex $chain 0] getName] has no flop with a reset"
+    }
+    lappend ended [concat [lreplace $chain $position $position] [list $inst]]
+}
+set chains $ended
+
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
@@ -152,7 +183,7 @@ proc build_tree {port loads} {
             set group  [lrange $loads $first [expr {$first + 7}]]
             set name   ${port}_tree_${level}_[expr {$first / 8}]
             set buffer [odb::dbInst_create $block $master $name]
-            set net    [odb::dbNet_create $block $name]
+            set net    [odb::dbNet_create $block ${name}_net]
             [$buffer findITerm X] connect $net
             foreach iterm $group {
                 $iterm connect $net

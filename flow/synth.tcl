@@ -64,7 +64,6 @@ abc -D $::env(CLOCK_PERIOD_PS) -constr $out_dir/abc.constr \
     -script "+strash;dch;map,-B,0.9;topo;stime,-c;upsize,{D};dnsize,{D}" \
     {*}$liberty {*}$dont_use
 
-splitnets -ports
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
 insbuf -buf {*}$::env(PASS_BUFFER)

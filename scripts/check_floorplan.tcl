@@ -353,7 +353,7 @@ check scan_swapped [expr {$plain_flops == 0 && [llength $scan_flops] > 0}] \
 
 # Follow each chain from its scan_in port to its scan_out port
 proc bterm_net {name} {
-    set bterm [$::block findBTerm [string map {[ \\[ ] \\]} $name]]
+    set bterm [$::block findBTerm $name]
     return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
 }
 

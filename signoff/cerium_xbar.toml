@@ -19,6 +19,12 @@ sdc  = ["constraints/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The SRAM's Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, which no
+# wire meets; its own delay tables run to 0.064 pF
+[[timing.macro_pin]]
+name   = ["u_front_*.u_*_buffer.u_sram.u_macro/A_DOUT*"]
+reason = "the SRAM's Liberty limits A_DOUT to 6.4e-14 pF, below any wire, while its delay tables are characterized to 0.064 pF"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

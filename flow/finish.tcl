@@ -1,0 +1,29 @@
+# ============================================================================
+# finish.tcl : final database and hand-off views
+# ============================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+open_checkpoint route
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Database, netlist, DEF and constraints
+# ----------------------------------------------------------------------------
+# Written before extraction, which drops the router's patches
+save_checkpoint final
+write_def $build/final.def
+write_verilog -remove_cells $::env(FILL_CELLS) $build/final.v
+write_sdc -no_timestamp $build/final.sdc
+
+# ----------------------------------------------------------------------------
+# Parasitics and block views
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+
+write_abstract_lef -bloat_occupied_layers $build/final.lef
+
+report_stage_timing final
+report_design_area

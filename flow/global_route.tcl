@@ -1,0 +1,50 @@
+# ============================================================================
+# global_route.tcl : global routing, repair and antennas
+# ============================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+open_checkpoint cts both
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------------------
+# Routing resources
+# ----------------------------------------------------------------------------
+# Metal2 and Metal3 keep room for pin access and the detailed router. With
+# 0.65 and 0.5 there the channels between the SRAMs overflowed by 2,540
+# edges after ten rounds, and with the values below by 102.
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build/reports/global_route.congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_setup_and_hold
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/global_route.congestion_repair.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose -report_file_name $build/reports/global_route.check_placement.txt
+
+# ----------------------------------------------------------------------------
+# Timing on routed wires
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+check_constraints global_route
+report_stage_timing global_route
+
+save_checkpoint global_route
