@@ -269,7 +269,6 @@ module cerium_xbar #(
   // Tag levels for the front ends and the arbiters
   logic [3:0][3:0]                  tag_ready;
   logic [3:0][3:0][DTT_ENTRIES-1:0] entry_tagged;
-  logic [3:0][3:0][DTT_ENTRIES-1:0] entry_held;
   logic [3:0][3:0]                  fe_tag_ready;
   logic [3:0][15:0]                 fe_entry_tagged;
 
@@ -655,7 +654,7 @@ module cerium_xbar #(
     .request_delayed (fe_request_delayed),
     .request_entry   (fe_request_entry),
     .release_grant   (fe_release),
-    .entry_held      (entry_held[0]),
+    .entry_tagged    (entry_tagged[0]),
     .tag_grantable   (tag_grantable[0]),
     .error_owed      (error_owed[0]),
     .grant           (grant[0]),
@@ -678,7 +677,7 @@ module cerium_xbar #(
     .request_delayed (fe_request_delayed),
     .request_entry   (fe_request_entry),
     .release_grant   (fe_release),
-    .entry_held      (entry_held[1]),
+    .entry_tagged    (entry_tagged[1]),
     .tag_grantable   (tag_grantable[1]),
     .error_owed      (error_owed[1]),
     .grant           (grant[1]),
@@ -701,7 +700,7 @@ module cerium_xbar #(
     .request_delayed (fe_request_delayed),
     .request_entry   (fe_request_entry),
     .release_grant   (fe_release),
-    .entry_held      (entry_held[2]),
+    .entry_tagged    (entry_tagged[2]),
     .tag_grantable   (tag_grantable[2]),
     .error_owed      (error_owed[2]),
     .grant           (grant[2]),
@@ -724,7 +723,7 @@ module cerium_xbar #(
     .request_delayed (fe_request_delayed),
     .request_entry   (fe_request_entry),
     .release_grant   (fe_release),
-    .entry_held      (entry_held[3]),
+    .entry_tagged    (entry_tagged[3]),
     .tag_grantable   (tag_grantable[3]),
     .error_owed      (error_owed[3]),
     .grant           (grant[3]),
@@ -787,7 +786,6 @@ module cerium_xbar #(
     .grant_delayed   (grant_delayed[0]),
     .grant_entry     (grant_entry[0]),
     .grant_tag_held  (grant_tag_held[0]),
-    .entry_held      (entry_held[0]),
     .tag_grantable   (tag_grantable[0]),
     .error_owed      (error_owed[0]),
     .tag_ready       (tag_ready[0]),
@@ -852,7 +850,6 @@ module cerium_xbar #(
     .grant_delayed   (grant_delayed[1]),
     .grant_entry     (grant_entry[1]),
     .grant_tag_held  (grant_tag_held[1]),
-    .entry_held      (entry_held[1]),
     .tag_grantable   (tag_grantable[1]),
     .error_owed      (error_owed[1]),
     .tag_ready       (tag_ready[1]),
@@ -917,7 +914,6 @@ module cerium_xbar #(
     .grant_delayed   (grant_delayed[2]),
     .grant_entry     (grant_entry[2]),
     .grant_tag_held  (grant_tag_held[2]),
-    .entry_held      (entry_held[2]),
     .tag_grantable   (tag_grantable[2]),
     .error_owed      (error_owed[2]),
     .tag_ready       (tag_ready[2]),
@@ -982,7 +978,6 @@ module cerium_xbar #(
     .grant_delayed   (grant_delayed[3]),
     .grant_entry     (grant_entry[3]),
     .grant_tag_held  (grant_tag_held[3]),
-    .entry_held      (entry_held[3]),
     .tag_grantable   (tag_grantable[3]),
     .error_owed      (error_owed[3]),
     .tag_ready       (tag_ready[3]),

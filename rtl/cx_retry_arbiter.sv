@@ -22,7 +22,7 @@ module cx_retry_arbiter #(
 
   // Entries that hold a target tag, tags available to each master, and
   // ERRORs still on their way
-  input  logic [3:0][DTT_ENTRIES-1:0] entry_held,
+  input  logic [3:0][DTT_ENTRIES-1:0] entry_tagged,
   input  logic [3:0]                  tag_grantable,
   input  logic [3:0]                  error_owed,
 
@@ -68,9 +68,13 @@ module cx_retry_arbiter #(
   // entry, or one available to its master by the registered level that its
   // front end also sees, so that no grant meets a withdrawal. It also waits
   // while an ERROR from this target is on its way to its master.
+  // Tags are looked up in the registered level of the target, one cycle
+  // late, which keeps the tag table off this path. The level is stale only in
+  // the cycle after a tag leaves its entry, and then an ERROR is owed to that
+  // master, which holds its delayed requests back.
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      tag_held[m] = entry_held[m][request_entry[m]];
+      tag_held[m] = entry_tagged[m][request_entry[m]];
     end
   end
 

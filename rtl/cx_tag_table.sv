@@ -10,7 +10,8 @@ module cx_tag_table #(
   input  logic                        test_mode,
 
   // Tags held by the requesting entries, and tags available to each master
-  output logic [3:0][DTT_ENTRIES-1:0] entry_held,
+  input  logic [3:0][3:0]             request_entry,
+  output logic [3:0]                  tag_held,
   output logic [3:0]                  tag_available,
   output logic [3:0]                  tag_ready,
   output logic [3:0]                  tag_grantable,
@@ -84,15 +85,10 @@ module cx_tag_table #(
   } tag_state_t;
 
   tag_state_t [7:0]            state;
-  tag_state_t [7:0]            state_next;
   logic [7:0][1:0]             owner_master;
-  logic [7:0][1:0]             owner_master_next;
   logic [7:0][3:0]             owner_entry;
-  logic [7:0][3:0]             owner_entry_next;
   logic [7:0]                  aged;
-  logic [7:0]                  aged_next;
   logic [7:0]                  retired_at_reset;
-  logic [7:0]                  retired_at_reset_next;
   logic [27:0]                 older;
   logic [7:0][35:0]            request_record;
   logic [7:0]                  owned;
@@ -106,7 +102,6 @@ module cx_tag_table #(
   logic [3:0]                  holds_tag;
   logic [3:0][1:0]             others_tagless;
   logic [3:0][DTT_ENTRIES-1:0] tagged_now;
-  logic [3:0][DTT_ENTRIES-1:0] tagged_next;
   logic [7:0]                  beat_match;
   logic [7:0]                  retried;
   logic [7:0]                  resent;
@@ -129,7 +124,18 @@ module cx_tag_table #(
     end
   end
 
-  // Lookup by owner
+  // Lookups by owner
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      tag_held[m] = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        if (owned[i] && owner_master[i] == 2'(m) && owner_entry[i] == request_entry[m]) begin
+          tag_held[m] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_comb begin
     beat_tag = 3'd0;
     for (int i = 0; i < 8; i++) begin
@@ -178,27 +184,19 @@ module cx_tag_table #(
     end
   end
 
-  // Entries that hold a tag, now and after this edge. The register of the
-  // level after the edge holds the present level in every cycle, so the
-  // arbiter looks a request up in flops rather than through the table.
-  function automatic logic [3:0][DTT_ENTRIES-1:0] holders(tag_state_t [7:0] states,
-                                                          logic [7:0][1:0] masters,
-                                                          logic [7:0][3:0] entries);
+  // Entries that hold a tag
+  always_comb begin
     for (int m = 0; m < 4; m++) begin
       for (int e = 0; e < DTT_ENTRIES; e++) begin
-        holders[m][e] = 1'b0;
+        tagged_now[m][e] = 1'b0;
         for (int i = 0; i < 8; i++) begin
-          if ((states[i] == TAG_OWNED || states[i] == TAG_OUTSTANDING) && masters[i] == 2'(m)
-              && entries[i] == 4'(e)) begin
-            holders[m][e] = 1'b1;
+          if (owned[i] && owner_master[i] == 2'(m) && owner_entry[i] == 4'(e)) begin
+            tagged_now[m][e] = 1'b1;
           end
         end
       end
     end
-  endfunction
-
-  assign tagged_now  = holders(state, owner_master, owner_entry);
-  assign tagged_next = holders(state_next, owner_master_next, owner_entry_next);
+  end
 
   // Levels for the front ends and the arbiter. Only a tag given out or a tag
   // retired can make a tag unavailable, so the arbiter's copy is cleared for
@@ -208,12 +206,10 @@ module cx_tag_table #(
       tag_ready     <= '0;
       tag_grantable <= '0;
       entry_tagged  <= '0;
-      entry_held    <= '0;
     end else begin
       tag_ready     <= tag_available;
       tag_grantable <= tag_available & {4{~allocate & ~retire_oldest}};
-      entry_tagged  <= entry_held;
-      entry_held    <= tagged_next;
+      entry_tagged  <= tagged_now;
     end
   end
 
@@ -282,63 +278,47 @@ module cx_tag_table #(
 
   // Tag states. A tag retired by a core reset starts unaged, so it stays
   // retired for two periods of the retirement timer.
-  always_comb begin
-    state_next            = state;
-    aged_next             = aged;
-    retired_at_reset_next = retired_at_reset;
-    for (int i = 0; i < 8; i++) begin
-      if (allocate && free_tag == 3'(i)) begin
-        state_next[i] = TAG_OWNED;
-      end else if (accept && accept_tag == 3'(i)) begin
-        state_next[i] = TAG_OUTSTANDING;
-      end else if (consume && consume_tag == 3'(i) && consume_last && outstanding[i]) begin
-        state_next[i] = consume_retry && !retry_expired[i] ? TAG_OWNED : TAG_FREE;
-      end else if (held_end && hold_tag == 3'(i)) begin
-        state_next[i] = TAG_FREE;
-      end else if (discard_retired[i] && consume_last) begin
-        state_next[i]            = TAG_FREE;
-        retired_at_reset_next[i] = 1'b0;
-      end else if (discard_retired[i]) begin
-        aged_next[i] = !others_retired[i];
-      end else if (drop && drop_tag == 3'(i) && state[i] == TAG_OWNED) begin
-        state_next[i] = TAG_FREE;
-      end else if (retire_oldest && oldest[i]) begin
-        state_next[i] = TAG_RETIRED;
-        aged_next[i]  = !any_retired;
-      end else if (retire_expire && retired[i] && aged[i]) begin
-        state_next[i]            = TAG_FREE;
-        retired_at_reset_next[i] = 1'b0;
-      end else if (retire_expire && retired[i]) begin
-        aged_next[i] = 1'b1;
-      end
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state            <= {8{TAG_RETIRED}};
       aged             <= '0;
       retired_at_reset <= '1;
     end else begin
-      state            <= state_next;
-      aged             <= aged_next;
-      retired_at_reset <= retired_at_reset_next;
+      for (int i = 0; i < 8; i++) begin
+        if (allocate && free_tag == 3'(i)) begin
+          state[i] <= TAG_OWNED;
+        end else if (accept && accept_tag == 3'(i)) begin
+          state[i] <= TAG_OUTSTANDING;
+        end else if (consume && consume_tag == 3'(i) && consume_last && outstanding[i]) begin
+          state[i] <= consume_retry && !retry_expired[i] ? TAG_OWNED : TAG_FREE;
+        end else if (held_end && hold_tag == 3'(i)) begin
+          state[i] <= TAG_FREE;
+        end else if (discard_retired[i] && consume_last) begin
+          state[i]            <= TAG_FREE;
+          retired_at_reset[i] <= 1'b0;
+        end else if (discard_retired[i]) begin
+          aged[i] <= !others_retired[i];
+        end else if (drop && drop_tag == 3'(i) && state[i] == TAG_OWNED) begin
+          state[i] <= TAG_FREE;
+        end else if (retire_oldest && oldest[i]) begin
+          state[i] <= TAG_RETIRED;
+          aged[i]  <= !any_retired;
+        end else if (retire_expire && retired[i] && aged[i]) begin
+          state[i]            <= TAG_FREE;
+          retired_at_reset[i] <= 1'b0;
+        end else if (retire_expire && retired[i]) begin
+          aged[i] <= 1'b1;
+        end
+      end
     end
   end
 
   // Owners
-  always_comb begin
-    owner_master_next = owner_master;
-    owner_entry_next  = owner_entry;
-    if (allocate) begin
-      owner_master_next[free_tag] = grant_master;
-      owner_entry_next[free_tag]  = grant_entry;
-    end
-  end
-
   always_ff @(posedge clk) begin
-    owner_master <= owner_master_next;
-    owner_entry  <= owner_entry_next;
+    if (allocate) begin
+      owner_master[free_tag] <= grant_master;
+      owner_entry[free_tag]  <= grant_entry;
+    end
   end
 
   // ==========================================================================
@@ -460,12 +440,5 @@ module cx_tag_table #(
       .q         (request_record[i])
     );
   end
-
-  // verilator lint_off SYNCASYNCNET
-  held_level_exact : assert property (
-    @(posedge clk) disable iff (!rst_n)
-    entry_held == tagged_now
-  );
-  // verilator lint_on SYNCASYNCNET
 
 endmodule

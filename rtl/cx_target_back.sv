@@ -61,7 +61,6 @@ module cx_target_back #(
   input  logic                        grant_delayed,
   input  logic [3:0]                  grant_entry,
   input  logic                        grant_tag_held,
-  output logic [3:0][DTT_ENTRIES-1:0] entry_held,
   output logic [3:0]                  tag_grantable,
   output logic [3:0]                  error_owed,
 
@@ -387,6 +386,8 @@ module cx_target_back #(
   logic [3:0][35:0] wanted_record;
   logic [3:0]       tag_waiters;
   logic [3:0]       tag_held;
+  logic [3:0]       tag_held_level;
+  logic [3:0]       tag_request_here;
   logic [3:0]       tag_ended;
 
   cx_link_buffer #(
@@ -493,7 +494,8 @@ module cx_target_back #(
     .clk                 (clk),
     .rst_n               (rst_n),
     .test_mode           (test_mode),
-    .entry_held          (entry_held),
+    .request_entry       (request_entry),
+    .tag_held            (tag_held),
     .tag_available       (tag_available),
     .tag_ready           (tag_ready),
     .tag_grantable       (tag_grantable),
@@ -552,9 +554,10 @@ module cx_target_back #(
   // end meets a grant or a pending end.
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      tag_held[m]   = entry_held[m][request_entry[m]];
-      wanted_set[m] = request_delayed[m] & (request_addr[m][31:30] == 2'(TARGET)) & ~tag_held[m]
-                    & ~tag_available[m] & ~grant[m] & ~error_owed[m];
+      tag_request_here[m] = request_addr[m][31:30] == 2'(TARGET);
+      tag_held_level[m]   = entry_tagged[m][request_entry[m]];
+      wanted_set[m]       = request_delayed[m] & tag_request_here[m] & ~tag_held[m]
+                          & ~tag_available[m] & ~grant[m] & ~error_owed[m];
     end
   end
 
@@ -752,6 +755,15 @@ module cx_target_back #(
   offer_matches_beat : assert property (
     @(posedge clk) disable iff (!rst_n)
     !(beat_valid && {offer_master, offer_entry, offer_delayed} != {beat_master, beat_entry, beat_delayed})
+  );
+
+  // The arbiter looks tags up in the registered level, one cycle late. It
+  // differs from the table only in the cycle after a tag leaves its entry,
+  // and every such leave also makes an ERROR owed to that master at once.
+  arbiter_level_current : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(|(request_delayed & ~error_owed & tag_request_here
+        & (tag_held ^ tag_held_level)))
   );
 
   // A delayed beat reaches the port only after its grant gave the entry a tag
