@@ -88,6 +88,7 @@ module cx_posted_buffer #(
   logic             start_burst;
   logic             close_burst;
   logic             partial_middle;
+  logic [4:0]       tail_after;
   logic [4:0]       tail_next;
 
   // Reader
@@ -109,7 +110,8 @@ module cx_posted_buffer #(
   assign start_burst    = beat_take & ~open;
   assign close_burst    = write_enable & write_last;
   assign partial_middle = write_enable & open & ~write_last & (beat_be != 8'hFF) & ~error_seen;
-  assign tail_next      = tail + {4'd0, start_burst};
+  assign tail_after     = tail + 5'd1;
+  assign tail_next      = start_burst ? tail_after : tail;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,12 +211,13 @@ module cx_posted_buffer #(
     end
   end
 
-  // Head burst for the dispatch logic
-  assign after_head  = read_head + 5'd1;
+  // Head burst for the dispatch logic. The head is compared with the tail
+  // before and after a starting burst, so that the late start only selects.
+  assign after_head   = read_head + 5'd1;
   assign head_pointer = read_head;
   assign head_index   = read_index;
-  assign head_ready   = (read_head != tail_next);
-  assign next_ready   = head_ready & (after_head != tail_next);
+  assign head_ready   = start_burst ? (read_head != tail_after) : (read_head != tail);
+  assign next_ready   = head_ready & (start_burst ? (after_head != tail_after) : (after_head != tail));
   assign head_target  = (read_head == tail) ? beat_addr[31:30] : slot_addr[read_head[3:0]][31:30];
   assign next_target  = (after_head == tail) ? beat_addr[31:30] : slot_addr[after_head[3:0]][31:30];
 

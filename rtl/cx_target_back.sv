@@ -691,30 +691,41 @@ module cx_target_back #(
   // ==========================================================================
 
   logic   error_load;
+  error_t request_record;
   error_t error_next;
 
   assign error_load = request_timeout | tag_timeout | completion_timeout | held_end | answer_end;
+
+  // The request record is chosen from registers, so the late request end
+  // only selects it
+  always_comb begin
+    request_record        = '0;
+    request_record.target = 2'(TARGET);
+    if (request_stall && out_closing) begin
+      request_record.master  = offer_master;
+      request_record.command = beat_cmd;
+      request_record.cause   = CAUSE_REQUEST_STALL;
+      request_record.address = out_addr;
+    end else if (request_stall) begin
+      request_record.master  = out_master;
+      request_record.command = out_cmd;
+      request_record.cause   = CAUSE_REQUEST_STALL;
+      request_record.address = burst_address;
+    end else begin
+      request_record.master  = holder;
+      request_record.command = out_cmd;
+      request_record.cause   = CAUSE_BURST_STALL;
+      request_record.address = burst_address;
+    end
+  end
 
   // Retried requests end at middle edges and every other wait at backplane
   // edges, so the phase rather than a late end selects between their records
   always_comb begin
     error_next        = '0;
     error_next.target = 2'(TARGET);
-    if (closing_end) begin
-      error_next.master  = offer_master;
-      error_next.command = beat_cmd;
-      error_next.cause   = CAUSE_REQUEST_STALL;
-      error_next.address = out_addr;
-    end else if (stall_end) begin
-      error_next.master  = out_master;
-      error_next.command = out_cmd;
-      error_next.cause   = CAUSE_REQUEST_STALL;
-      error_next.address = burst_address;
-    end else if (burst_end) begin
-      error_next.master  = holder;
-      error_next.command = out_cmd;
-      error_next.cause   = CAUSE_BURST_STALL;
-      error_next.address = burst_address;
+    if (request_timeout) begin
+      error_next = request_record;
     end else if (tag_timeout) begin
       error_next.master  = waiter_master;
       error_next.command = wanted_record[waiter_master][3:0];
