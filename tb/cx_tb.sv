@@ -1814,7 +1814,7 @@ module cx_tb;
       answer.retries = 6;
       send(item);
       wait_requests((m + 1) % 4, target_requests[(m + 1) % 4] + 1);
-      target_plan[m].ready_stall_after = 3;
+      target_plan[m].ready_stall_after = 2;
       write = posted(m, address(m, m, 'h680), 4);
       send(write);
       backplane_cycles(30);
