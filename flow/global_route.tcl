@@ -9,14 +9,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ----------------------------------------------------------------------------
 # Routing resources
 # ----------------------------------------------------------------------------
-# Metal2 and Metal3 keep room for pin access and the detailed router. With
-# 0.65 and 0.5 there the channels between the SRAMs overflowed by 2,540
-# edges after ten rounds, and with the values below by 102.
+# Metal2 keeps room for pin access and the detailed router. The horizontal
+# layers carry each SRAM channel out to the east, and with 0.5 and 0.15
+# there the channels overflowed by 2,540 edges after ten rounds, with 0.3 and
+# 0.1 by 69 after fifty.
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment Metal5 0.05
 
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $build/reports/global_route.congestion.rpt

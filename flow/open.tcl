@@ -96,21 +96,33 @@ proc save_checkpoint {name} {
 # ----------------------------------------------------------------------------
 # Repair after the clock tree
 # ----------------------------------------------------------------------------
-# The two smallest buffers stay out of setup repair, which strung dozens of
-# them on nets across the die. The scan enable and test mode are freed for
-# hold repair, so that the shift paths between chained flops get hold
-# buffers too.
+# The mode nets carry constants under case analysis, which repair_design
+# leaves alone, so the analysis is lifted for the electrical repair and for
+# hold repair (the shift paths between chained flops then get hold buffers
+# too), and held for setup repair. The two smallest buffers stay out of setup
+# repair, which strung dozens of them on nets across the die.
+proc hold_mode_pins {held} {
+    foreach port {scan_en test_mode} {
+        if {$held} {
+            set_case_analysis 0 [get_ports $port]
+        } else {
+            unset_case_analysis [get_ports $port]
+        }
+    }
+}
+
 proc repair_setup_and_hold {} {
+    hold_mode_pins 0
     repair_design -match_cell_footprint
+    hold_mode_pins 1
+
     set_dont_use $::env(REPEATER_DONT_USE)
     repair_timing -setup -repair_tns 100
     unset_dont_use $::env(REPEATER_DONT_USE)
 
-    unset_case_analysis [get_ports scan_en]
-    unset_case_analysis [get_ports test_mode]
+    hold_mode_pins 0
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
+    hold_mode_pins 1
 }
 
 # ----------------------------------------------------------------------------
