@@ -21,7 +21,6 @@ clock_tree_synthesis \
     -buf_list                     $::env(CTS_BUFFERS) \
     -root_buf                     $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_enable \
-    -balance_levels \
     -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers     $::env(CTS_BUF_DISTANCE) \
