@@ -1426,7 +1426,7 @@ module cx_tb;
       backplane_cycles(3 * LIMIT);
     end
 
-    // Retired tags at every target, with a limit of RETIRE_LIMIT so that a late answer falls well inside
+    // Retired tags at every target, with a longer limit so that a late answer falls well inside
     // the retirement period
     for (int t = 0; t < 4; t++) begin
       set_timeout(t, RETIRE_LIMIT);
