@@ -1137,6 +1137,7 @@ module cx_tb;
   localparam int LIMIT          = 24;
   localparam int RETIRE_LIMIT   = 60;
   localparam int TOGETHER_LIMIT = 60;
+  localparam int DROP_LIMIT     = 80;
 
   // Master 0's read times out at its target, and master 1's read after it must not take the retired tag
   task automatic retired_read(int target, int offset, int tag, int delay, bit silent, output cx_transfer first,
@@ -1351,24 +1352,41 @@ module cx_tb;
     set_timeout(0, LIMIT);
     config_taken();
 
-    // Stall on delayed request at every target, with another master's request granted behind it: the
-    // ended request frees only its own tag, and the one behind keeps its tag and is answered
+    // Stall on delayed request at every target, with another master's request granted behind it and the
+    // tags below both held by reads that are answered later: the ended request frees only its own tag, and
+    // the one behind keeps its tag, whichever it is, and is answered
     for (int t = 0; t < 4; t++) begin
-      withdrawals = scoreboard.withdrawals;
-      target_plan[t].ready_hold = 1'b1;
-      first = delayed(0, address(t, 0, 'h640), MEM_READ, 1, 8'hFF, EXPECT_ERROR);
-      send(first);
-      for (int i = 0; i < 100 && !(tgt_req_valid[t] && tgt_req_cmd[t] == MEM_READ); i++) begin
-        backplane_cycles(1);
+      set_timeout(t, DROP_LIMIT);
+      config_taken();
+      for (int below = 0; below < 7; below++) begin
+        requests = target_requests[t];
+        reads.delete();
+        for (int f = 0; f < below; f++) begin
+          first = delayed(2 + f % 2, address(t, 2 + f % 2, 'hF00 + 8 * f), MEM_READ, 3);
+          void'(scripted(t, first.addr, DROP_LIMIT / 2));
+          reads.push_back(first);
+          send(first);
+        end
+        wait_requests(t, requests + below);
+        withdrawals = scoreboard.withdrawals;
+        target_plan[t].ready_hold = 1'b1;
+        first = delayed(0, address(t, 0, 'h6C0 + 8 * below), MEM_READ, 1, 8'hFF, EXPECT_ERROR);
+        send(first);
+        for (int i = 0; i < 100 && !(tgt_req_valid[t] && tgt_req_cmd[t] == MEM_READ); i++) begin
+          backplane_cycles(1);
+        end
+        other = delayed(1, address(t, 1, 'h6C0 + 8 * below), MEM_READ, 1);
+        send(other);
+        wait_withdrawn(withdrawals + 1);
+        check_stood(t, DROP_LIMIT);
+        target_plan[t].ready_hold = 1'b0;
+        wait_done(first);
+        wait_done(other);
+        wait_all(reads);
+        expect_error(CAUSE_REQUEST_STALL, 0, t, MEM_READ, first.addr, 0);
       end
-      other = delayed(1, address(t, 1, 'h640), MEM_READ, 1);
-      send(other);
-      wait_withdrawn(withdrawals + 1);
-      check_stood(t, LIMIT);
-      target_plan[t].ready_hold = 1'b0;
-      wait_done(first);
-      wait_done(other);
-      expect_error(CAUSE_REQUEST_STALL, 0, t, MEM_READ, first.addr, 0);
+      set_timeout(t, LIMIT);
+      config_taken();
     end
 
     // Nine stalls, then a read
