@@ -134,7 +134,7 @@ stage-%:
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth synth-sky130 floorplan pdn global-place place cts global-route route finish gds views
-.PHONY: check-floorplan early ci-flow ci signoff
+.PHONY: check-floorplan early ci-flow ci signoff netlist-def
 
 synth:        $(BUILD)/synth.v
 floorplan:    $(BUILD)/floorplan.odb
@@ -149,8 +149,12 @@ gds:          $(BUILD)/final.gds
 views:        $(BUILD)/final.gds $(foreach corner,slow typ fast,$(BUILD)/final_$(corner).lib)
 
 synth-sky130:
-	$(MAKE) synth DESIGN=cerium_xbar_sky130 DESIGN_JSON=designs/cerium_xbar_sky130.json \
+	$(MAKE) synth netlist-def DESIGN=cerium_xbar_sky130 DESIGN_JSON=designs/cerium_xbar_sky130.json \
 	    BUILD=build/cerium_xbar_sky130
+
+# The reference's netlist as an unplaced DEF, for the sign-off logic checks
+netlist-def: $(BUILD)/synth.v
+	$(call run,$(OPENROAD) flow/netlist_def.tcl,netlist_def)
 
 check-floorplan: $(BUILD)/global_place.odb
 	$(call run,$(OPENROAD) scripts/check_floorplan.tcl,check_floorplan)

@@ -15,6 +15,9 @@ TIE_HIGH             = sky130_fd_sc_hd__conb_1 HI
 TIE_LOW              = sky130_fd_sc_hd__conb_1 LO
 PASS_BUFFER          = sky130_fd_sc_hd__buf_2 A X
 ABC_DRIVER           = sky130_fd_sc_hd__buf_4
+TECH_LEF             = $(KIT_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF             = $(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef
+MACRO_LEF            = $(SRAM_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 else
 KIT_DIR              = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM                 = RM_IHPSG13_1P_256x64_c2_bm_bist

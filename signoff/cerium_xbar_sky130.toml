@@ -3,6 +3,7 @@ design  = "designs/cerium_xbar_sky130.json"
 
 [files]
 synth = "build/cerium_xbar_sky130/synth.v"
+def   = "build/cerium_xbar_sky130/netlist.def"
 
 # Memories
 [[macro]]
