@@ -1824,6 +1824,31 @@ module cx_tb;
       wait_all(reads);
     end
 
+    // Retried entries keep their tags at every target: a master's four reads, each retried once, take the
+    // tags above those that another master's slower reads hold, and every repeat carries its first tag
+    for (int t = 0; t < 4; t++) begin
+      for (int m = 0; m < 4; m++) begin
+        for (int below = 0; below <= 4; below++) begin
+          reads.delete();
+          for (int f = 0; f < below; f++) begin
+            item = delayed((m + 1) % 4, address(t, (m + 1) % 4, 'hF00 + 8 * f), MEM_READ, 6);
+            void'(scripted(t, item.addr, 30));
+            reads.push_back(item);
+            send(item);
+          end
+          wait_requests(t, target_requests[t] + below);
+          for (int e = 0; e < DTT_ENTRIES; e++) begin
+            item = delayed(m, address(t, m, 'hF40 + 8 * e), MEM_READ, 6);
+            answer = scripted(t, item.addr, 2);
+            answer.retries = 1;
+            reads.push_back(item);
+            send(item);
+          end
+          wait_all(reads);
+        end
+      end
+    end
+
     // A repeat goes out while the master's previous burst waits on its last beat at another target, and
     // the burst still counts as taken for the read that follows it
     for (int m = 0; m < 4; m++) begin
