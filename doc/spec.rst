@@ -395,7 +395,8 @@ Each lane is 1,320 / 4 = 330 um high.
 Each lane holds its master's two macros at its west end, 150 um from the west core edge.
 The PWB macro is at the top of the lane in R0 with its pins facing south.
 The completion buffer is below it in MX with its pins facing north.
-The two pin edges face a common channel of about 80 um, which holds the read data registers and the SRAM control.
+The two pin edges face a common channel of 100 um, which holds the read data registers and the SRAM control.
+The plan gave about 80 um, and at that width global routing overflowed on Metal3 at both ends of a channel, where every signal of its two macros leaves on the horizontal layers (run records 11 and 12).
 The macros of neighbouring lanes stand back to back 10 um apart, because those edges have no pins.
 
 The stack of one lane, from north to south, is given below.
@@ -405,13 +406,13 @@ Item                                  Height
 ====================================  ===========
 half of the gap to the lane above     5.00 um
 PWB macro (R0)                        118.78 um
-channel                               80.00 um
+channel                               100.00 um
 completion buffer macro (MX)          118.78 um
 half of the gap to the lane below     5.00 um
-total                                 327.56 um
+total                                 347.56 um
 ====================================  ===========
 
-The 2.44 um left in each lane, and the 5 um half gaps of the outer lanes, stay as margin to the north and south core edges.
+The stack of four lanes is centred in the core, and the rows left above and below it hold logic.
 The floorplan script sets these halos itself, because the platform's 40 um halo would leave no rows in the channel.
 
 6.3 West to east

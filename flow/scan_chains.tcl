@@ -106,7 +106,9 @@ foreach {clock count} {clk_core 15 clk_fabric 1} {
 
 # A chain ends on a flop with a reset, so that scan_out is known from reset
 # in the functional mode. The nearest such flop from the east end is moved
-# there, never a synchronizer stage, which must stay in its pair.
+# there, never a synchronizer stage, which must stay in its pair. A strip of
+# data registers alone borrows the last such flop of the next chain on its
+# clock.
 proc has_reset {inst} {
     set pin [$inst findITerm RESET_B]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
@@ -120,17 +122,43 @@ proc has_reset {inst} {
     return 0
 }
 
-set ended {}
-foreach chain $chains {
+proc end_position {chain} {
     for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
         set inst [lindex $chain $position]
-        if {[has_reset $inst] && ![string match *first_stage* [$inst getName]] && $inst ni $followers} {
+        if {[has_reset $inst] && ![string match *first_stage* [$inst getName]] && $inst ni $::followers} {
+            return $position
+        }
+    }
+    return -1
+}
+
+set core_chains [lrange $chains 0 14]
+for {set index 0} {$index < 15} {incr index} {
+    if {[end_position [lindex $core_chains $index]] >= 0} {
+        continue
+    }
+    foreach other [list [expr {$index + 1}] [expr {$index - 1}] [expr {$index + 2}] [expr {$index - 2}]] {
+        if {$other < 0 || $other > 14} {
+            continue
+        }
+        set lender   [lindex $core_chains $other]
+        set position [end_position $lender]
+        if {$position >= 0 && [end_position [lreplace $lender $position $position]] >= 0} {
+            lset core_chains $index [concat [lindex $core_chains $index] [list [lindex $lender $position]]]
+            lset core_chains $other [lreplace $lender $position $position]
             break
         }
     }
+}
+set chains [concat $core_chains [lrange $chains 15 end]]
+
+set ended {}
+foreach chain $chains {
+    set position [end_position $chain]
     if {$position < 0} {
         utl::error FLW 31 "chain of [[lindex $chain 0] getName] has no flop with a reset"
     }
+    set inst [lindex $chain $position]
     lappend ended [concat [lreplace $chain $position $position] [list $inst]]
 }
 set chains $ended

@@ -15,7 +15,7 @@ set target(utilization)  46.0
 set target(placed)       57.0
 set target(aspect)       0.5
 set target(west_gap)     150.0
-set target(channel)      80.0
+set target(channel)      100.0
 set target(back_gap)     10.0
 set target(chains)       16
 set target(top_layer)    Metal5

@@ -90,3 +90,34 @@ output_ns = [0.0, 10.0]
 name    = "*"
 driver  = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ports_open_reg", "u_control.config_acknowledge_reg", "u_control.config_request_reg",
+          "u_control.error_acknowledge_reg", "u_control.error_request_reg", "u_control.phase_error_reg"]
+reason = "four-phase requests and acknowledges and the status levels cross through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.config_message[*]_reg"]
+to     = ["core_config[*]_reg"]
+reason = "the configuration is held in the send register until acknowledged, and the core loads it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.error_message[*]_reg", "u_control.error_message_valid_reg", "u_control.error_message_overflow_reg"]
+reason = "the error record is held until acknowledged, and the fabric side captures it only after the synchronized request"
+
+# Resets: synchronized in both domains, bypassed by test_mode in shift
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_fabric_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through two-stage synchronizers in both domains"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_fabric_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and both resets are held inactive while the chains shift"

@@ -84,7 +84,7 @@ module cx_link_monitor
   // Rules on switch outputs
   // ==========================================================================
 
-  always @(posedge clk) begin
+  always @(posedge clk iff released) begin
     if (backplane) begin
       edge_ready <= ready;
     end
