@@ -51,7 +51,10 @@ Every RTL unit runs on ``clk_core`` except the AHB-Lite slave, its register file
 The backplane clock is half of ``clk_core`` and is not a clock of this block.
 Its phase arrives on ``bp_phase``.
 A phase register in the control unit (``cx_phase``) follows the pin during the core reset and toggles by itself afterwards.
-Its output ``bp_edge`` is high in every core cycle that ends on a backplane edge, and it drives the port registers and the SRAM slots.
+Its output ``bp_edge`` is high in every core cycle that ends on a backplane edge.
+Each front end, back end and retry arbiter and the completion crossbar has its own copy of the phase register, which takes the same next value in every cycle (the sampled pin until the lock, its own inverse after it).
+Every copy therefore equals the phase register from the first edge inside the core reset, and an assertion checks it.
+The copies drive the port registers and the SRAM slots of their units, so that no single register drives the phase across the die.
 A local register is used instead of the pin, so that a faulty ``bp_phase`` can never make one core edge both a read and a write slot of an SRAM.
 The lock and the check against the pin are defined in the interface specification, section 7.3.
 
@@ -153,6 +156,7 @@ A master's write burst takes the next free PWB slot.
 Its beats are written into the slot's 16 words, and its address, command, tag, length and first and last byte enables are kept in flip-flops.
 The PWB sends bursts in arrival order and requests the arbiter once the first beat is written, so a burst streams through while its master is still sending it.
 The grant is released when the last beat is read from the PWB, and the crossbar select travels with each beat.
+The front end holds its beat's target decoded and shows its dispatch register to the targets one cycle before the beat, so each back end holds the beat's master, entry and kind in its own registers.
 The next burst's first beat is therefore read in the very next read slot, and a sustained stream has no idle backplane cycle between bursts.
 A burst to another target may be granted and read early, but its first beat is presented only after the previous burst's last beat has been taken.
 
