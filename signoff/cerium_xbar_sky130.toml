@@ -91,6 +91,28 @@ name    = "*"
 driver  = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
+# Outputs and inputs that the function leaves constant or unread
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hresp", "mst*_cpl_cmd[2]", "mst*_cpl_cmd[3]"]
+reason = "every AHB transfer ends OKAY, and the completion status codes OK, RETRY and ERROR use only the low two bits of the command field"
+
+[[allow]]
+what   = "unread_input"
+names  = ["tgt*_cpl_addr", "tgt*_cpl_be", "ahb_htrans[0]",
+          "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "completions are routed by their tag and carry the request's address and byte enables from the delayed entry, SEQ and NONSEQ transfers are alike, and every writable register field lies in bits 15 to 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["scan_out"]
+reason = "the reference is synthesized only, so its scan outputs stay tied low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_in", "scan_en"]
+reason = "the reference is synthesized only, so its scan inputs and scan enable stay unconnected"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
