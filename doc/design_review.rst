@@ -44,7 +44,7 @@ The findings, their fixes and the test or run that covers each are given below.
      - Eight request stalls on one target each left a tag that nothing could free, so the target was closed to delayed transactions. After a core reset a read with a freed tag received the data of a read sent before the reset.
      - serious
      - A tag never taken by the target is freed at the timeout. A taken one is retired until its late completion or one more timeout period. Every tag starts retired after a core reset, and the wait for a tag is counted.
-     - bench run test=timeout (nine request stalls, then a read), test=reset_core (completion after the reset)
+     - bench run test=timeout (nine request stalls, then a read; at every target a retired tag with a late answer and with none; eight unanswered reads and chosen tag sets ending one by one as the oldest), test=reset_core (completion after the reset; late answers to the even tags only at every target)
      - bench, runs timeout and reset_core
    * - R4
      - Each repeat after RETRY took a new target tag, so a target that matches repeats on tag saw a new request every time, and three masters reading it livelocked.
@@ -74,7 +74,7 @@ The findings, their fixes and the test or run that covers each are given below.
      - With the core reset held, a second AHB write waited for an acknowledge that never came and stalled the management bus. A core reset after an odd number of errors made a false error event, which filled the capture with zeros.
      - serious
      - AHB transfers never wait on the core. The configuration is sent when it has changed and the core is out of reset. Both handshakes are four-phase, each reset is synchronized into the other domain, and a receiver leaving reset waits for a low request.
-     - bench run test=reset_core (AHB writes during the reset, odd number of errors), test=reset_fabric (reset right after a configuration write)
+     - bench run test=reset_core (AHB writes during the reset, odd number of errors, a core reset just after each fabric edge that may take an error), test=reset_fabric (reset right after a configuration write)
      - bench, runs reset_core and reset_fabric
    * - R9
      - With ``bp_phase`` stuck, or high in two cycles in a row, every core edge was both a read and a write slot and link beats moved at the core rate.
@@ -111,7 +111,7 @@ The findings, their fixes and the test or run that covers each are given below.
      - minor
      - Its limits hold only the kit and the cell ceiling, and it is run for function and logic only.
      - sign-off run of the reference
-     - not run
+     - runs/
    * - R15
      - With more than 8 DTT entries the 3-bit tag cannot name an entry.
      - minor
@@ -122,7 +122,7 @@ The findings, their fixes and the test or run that covers each are given below.
      - Several fairness timers expire during one burst.
      - minor
      - Expired timers are served in round-robin order at burst boundaries.
-     - bench run test=ordering (three expiries in one burst)
+     - bench run test=ordering (three expiries in one burst; an expired level-0 master taking the next decision at every target for every master)
      - bench, run ordering
    * - R17
      - The completion arbiter worked on unregistered tag lookups, a long path.
@@ -134,7 +134,7 @@ The findings, their fixes and the test or run that covers each are given below.
      - A second error arrives while the first is crossing to the fabric domain, and a limit is lowered below a running count.
      - minor
      - The second error sets the overflow bit, and limits are compared with greater-or-equal.
-     - bench run test=timeout (four monitors in one cycle, lowered limit)
+     - bench run test=timeout (four monitors in one cycle, lowered limit, a tag wait and a completion stall past a lowered limit at every target as two errors)
      - bench, run timeout
    * - R19
      - Three targets complete to one master, and the block's own backpressure was counted as a completion stall.
@@ -155,16 +155,16 @@ The findings, their fixes and the test or run that covers each are given below.
      - bench run test=reset_core (assertion at each point of the backplane cycle)
      - bench, run reset_core
    * - R22
-     - The platform's 40 um macro halo leaves no rows in the 80 um channel, ``VDD!`` spans only the 39 um band by the pin edge, and the SRAM inputs need hold buffers.
+     - The platform's 40 um macro halo leaves no rows in the 80 um channel (100 um as built), ``VDD!`` spans only the 39 um band by the pin edge, and the SRAM inputs need hold buffers.
      - minor
      - The floorplan script sets its own halos, the grid places straps in the band, and about 600 hold buffers are planned in the channels.
      - first placement and clock tree, with the layout picture
-     - placement in runs/, clock tree not run
+     - runs/
    * - R23
      - A target takes six beats of a posted burst, and then the master pauses past the limit (or the target stalls a middle beat). The rest of the burst is dropped and the target sees only valid low, so it takes the first beat of the next master's burst as beat 7 of the open one.
      - serious
      - Before any other request on that link, the block presents one closing beat with last high and no byte enables, at the address of the next beat. It is timed like any beat. M2 and M3 settle what follows when it times out.
-     - bench run test=timeout (cut by a master pause and by a stalled middle beat, then another master's burst)
+     - bench run test=timeout (cut by a master pause and by a stalled middle beat, then another master's burst; a closing beat stalled at every target staying off the link until the next grant)
      - bench, run timeout
    * - R24
      - After a core reset the retired tags were freed after the default limit. With a raised limit a freed tag was given to a new read, which then received the late answer of the old read as OK data. With a lowered limit an early read waited on retired tags and ended in ERROR although the target was healthy.
@@ -182,7 +182,7 @@ The findings, their fixes and the test or run that covers each are given below.
      - Master 0 fills its DTT with reads of a mailbox in target 0, which answers each with RETRY until the mailbox is written. The entries keep their tags across RETRY, so all eight tags are taken, and every I/O write of master 1 that would fill the mailbox ends in a tag-wait error.
      - serious
      - Each target keeps at least one tag for every master. A delayed request is timed from the first time its target took it, across RETRY answers, so a request that is retried without end ends in ERROR and frees its tag.
-     - bench run test=retry (reads of one master retried without end until they fill its entries, then another master's write to that target, with a limit of 40 so that the reads end in ERROR)
+     - bench run test=retry (reads of one master retried without end until they fill its entries, then another master's write to that target, with a limit of 40 so that the reads end in ERROR, at every target)
      - bench, run retry
    * - R27
      - The fabric reset alone is released while the core runs. The core side leaves reset first and raises an error request before the fabric receiver is out of reset. The receiver then finds the request high and waits for it to fall, the sender waits for an acknowledge, and no later error is captured until another reset.
@@ -194,7 +194,7 @@ The findings, their fixes and the test or run that covers each are given below.
      - An AHB write is addressed to the slave in the first cycle after ``rst_fabric_n`` rises, while another slave's data phase ends. The slave's address registers were still held by its synchronized reset, so the write completed without effect.
      - serious
      - The address-phase registers are not reset. ``ahb_hreadyout`` stays low until one cycle after the slave's synchronized release, and the held transfer is then carried out.
-     - bench run test=reset_fabric (a write in the first cycle after the release, and one met by the reset)
+     - bench run test=reset_fabric (a write in the first cycle after the release, and one met by the reset; in every run ``ahb_hreadyout`` low at the first two fabric edges after each release and high at the third)
      - bench, run reset_fabric
 
 
@@ -249,5 +249,5 @@ The findings, their fixes and the test that covers each are given below.
      - One entry holds the only tag of a target available to its master across RETRY, while the request register holds another entry's request to that target, which has no tag. Neither can move, and every later transaction of the master waits.
      - serious
      - A delayed request is raised only while its entry holds a tag at that target or a tag is available to its master there, and it is withdrawn otherwise.
-     - pipeline model, bench run test=retry (two reads of one master to a target with one tag available to it, the first retried, with posted writes behind them)
+     - pipeline model, bench run test=retry (two reads of one master to a target with one tag available to it, the first retried, with posted writes behind them; at every target two masters hold three tags each across RETRY while a third master's tagged read and posted writes go on)
      - model in make model, bench, run retry
