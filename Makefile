@@ -24,7 +24,7 @@ export TOP KIT RTL_FILES SDC_FILES BUILD THREADS
 export SYNTH_LIBS MACRO_LIBS DONT_USE_CELLS TIE_HIGH TIE_LOW PASS_BUFFER
 export ABC_DRIVER ABC_LOAD_FF CLOCK_PERIOD_PS
 export KIT_DIR TECH_LEF CELL_LEF MACRO_LEF SLOW_LIBS SLOW_MACRO_LIBS FAST_LIBS FAST_MACRO_LIBS SRAM
-export CORE_UTILIZATION CORE_ASPECT DIE_MARGIN MACRO_WEST_GAP MACRO_CHANNEL
+export CORE_WIDTH CORE_HEIGHT DIE_MARGIN MACRO_WEST_GAP MACRO_CHANNEL
 export MACRO_BACK_GAP MACRO_HALO_X MACRO_HALO_Y PIN_ORDER SCAN_CHAINS ROUTING_LAYERS
 export PLACE_DENSITY TIMING_DRIVEN REPEATER_DONT_USE
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_WIRE_LAYER HOLD_MARGIN
@@ -40,7 +40,7 @@ inputs_synth        = $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl
 settings_synth      = KIT TOP SYNTH_LIBS MACRO_LIBS DONT_USE_CELLS CLOCK_PERIOD_PS \
                       ABC_DRIVER ABC_LOAD_FF TIE_HIGH TIE_LOW PASS_BUFFER
 inputs_floorplan    = $(BUILD)/synth.v $(SLOW_MACRO_LIBS) $(SDC_FILES) $(PIN_ORDER) flow/open.tcl flow/floorplan.tcl
-settings_floorplan  = CORE_UTILIZATION CORE_ASPECT DIE_MARGIN MACRO_WEST_GAP MACRO_CHANNEL \
+settings_floorplan  = CORE_WIDTH CORE_HEIGHT DIE_MARGIN MACRO_WEST_GAP MACRO_CHANNEL \
                       MACRO_BACK_GAP MACRO_HALO_X MACRO_HALO_Y SCAN_CHAINS ROUTING_LAYERS SLOW_LIBS
 inputs_pdn          = $(BUILD)/floorplan.odb flow/open.tcl flow/pdn.tcl
 settings_pdn        =
@@ -167,7 +167,7 @@ ci-flow: check-floorplan early
 # Every landing: sources and bench, the flow to global placement, and the
 # early sign-off of both levels, the reference on its netlist
 ci:
-	signoff run signoff/cerium_xbar.toml --only lock,design,bench,mutants -j $(THREADS)
+	signoff run signoff/cerium_xbar.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 	$(MAKE) ci-flow
 	$(MAKE) synth-sky130
 	signoff run signoff/cerium_xbar_sky130.toml --early build/cerium_xbar_sky130/synth.v \

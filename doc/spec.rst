@@ -388,8 +388,23 @@ expected utilization at placement                               about 52%
 expected utilization after clock tree and repair                about 57%
 ==============================================================  ================
 
-The project's floorplan check holds these figures.
-The outline is fixed from the first synthesis at RTL freeze, and the core size of each placement run is given in the run table in runs/.
+The outline was fixed at RTL freeze (commit e702ebb) from the synthesized netlist, as the table below gives it.
+The floorplan takes the core size as set, and the project's floorplan check holds its utilization to 46% and its sides to 2:1.
+
+==============================================================  ================
+Item                                                            Value
+==============================================================  ================
+standard cells before scan, synthesized netlist of e702ebb      1,409,493 um2
+macros                                                          745,444 um2
+core, 6,377 sites by 405 rows                                   3,060.96 x 1,530.90 um
+core area                                                       4.686 mm2
+die, with a 10 um margin on each side                           3,081.12 x 1,553.58 um
+die area                                                        4.787 mm2
+utilization of the core before scan                             46.0%
+utilization with scan flip-flops                                51.0%
+==============================================================  ================
+
+The netlist is 1.6 times the planning estimate's cell area, so the core is 1.34 times the planned 3.49 mm2.
 
 6.2 Lanes
 ---------

@@ -48,8 +48,10 @@ ABC_LOAD_FF          = 6
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-CORE_UTILIZATION     = 0.46
-CORE_ASPECT          = 0.5
+# The outline was fixed at RTL freeze (commit e702ebb), where the synthesized
+# cells and the eight macros fill 46.0% of it, twice as wide as high
+CORE_WIDTH           = 3060.96
+CORE_HEIGHT          = 1530.90
 DIE_MARGIN           = 10
 MACRO_WEST_GAP       = 150
 MACRO_CHANNEL        = 100

@@ -38,10 +38,13 @@ set site        [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 
-set core_target [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set core_width  [expr {sqrt($core_target / $::env(CORE_ASPECT))}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $::env(CORE_ASPECT) / $row_height) * $row_height}]
+set core_width  $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        utl::error FLW 14 "core size $size um is not a multiple of $step um"
+    }
+}
 set margin_x    [expr {ceil($::env(DIE_MARGIN) / $site_width) * $site_width}]
 set margin_y    [expr {ceil($::env(DIE_MARGIN) / $row_height) * $row_height}]
 

@@ -437,9 +437,11 @@ check scan_enable [expr {$free_enable == 0}] "$free_enable scan flops with an op
 # ----------------------------------------------------------------------------
 # Flow settings
 # ----------------------------------------------------------------------------
+set aspect [expr {$::env(CORE_HEIGHT) / $::env(CORE_WIDTH)}]
+check setting_aspect [close_to $aspect $target(aspect) 0.005] \
+    [format "CORE_HEIGHT / CORE_WIDTH = %.4f, target %.1f" $aspect $target(aspect)]
+
 set settings {
-    CORE_UTILIZATION  utilization  0.01
-    CORE_ASPECT       aspect       1.0
     MACRO_WEST_GAP    west_gap     1.0
     MACRO_CHANNEL     channel      1.0
     MACRO_BACK_GAP    back_gap     1.0
