@@ -113,6 +113,9 @@ shift      25 MHz (40 ns)  25 MHz (40 ns)    1              1
 Full scan uses 16 chains.
 Chains 0 to 14 are on ``clk_core`` and chain 15 is on ``clk_fabric``, so no chain crosses a domain and no lockup latch is needed.
 With the planning estimate of 13,250 flip-flops (section 5) and about 500 of them in the fabric domain, the core chains hold about 850 flip-flops each.
+As built on commit e702ebb (16,068 flip-flops), the chains are stitched by placed location after global placement.
+Chains 0 to 14 hold 1,037 to 1,049 flip-flops each and chain 15 holds 383.
+Each chain ends on a flip-flop with a reset, so that its ``scan_out`` is known after reset in the functional mode, and none ends on a synchronizer's first stage.
 
 
 3. Units
