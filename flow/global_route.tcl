@@ -23,6 +23,16 @@ global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $build/reports/global_route.congestion.rpt
 
 # ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Jumpers and diodes go in before the timing repair. With them after it, the
+# final reroute left a 0.26 pF net on an o21ai_1 (-1.46 ns) unrepaired.
+repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
 # Repair on routed wires
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
@@ -31,14 +41,6 @@ repair_setup_and_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route.congestion_repair.rpt
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
 check_placement -verbose -report_file_name $build/reports/global_route.check_placement.txt
 
 # ----------------------------------------------------------------------------
