@@ -55,7 +55,9 @@ inputs_global_route = $(BUILD)/cts.odb $(SDC_FILES) flow/open.tcl flow/global_ro
 settings_global_route = HOLD_MARGIN REPEATER_DONT_USE ANTENNA_CELL
 inputs_route        = $(BUILD)/global_route.odb $(SDC_FILES) flow/open.tcl flow/route.tcl
 settings_route      = FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
-inputs_finish       = $(BUILD)/route.odb $(SDC_FILES) flow/open.tcl flow/finish.tcl
+inputs_eco          = $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILES) flow/open.tcl flow/eco.tcl
+settings_eco        = HOLD_MARGIN REPEATER_DONT_USE FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
+inputs_finish       = $(BUILD)/eco.odb $(SDC_FILES) flow/open.tcl flow/finish.tcl
 settings_finish     = FILL_CELLS
 
 $(BUILD)/stamps/%.sha: FORCE
@@ -70,7 +72,8 @@ $(BUILD)/stamps/place.sha:        | $(BUILD)/global_place.odb
 $(BUILD)/stamps/cts.sha:          | $(BUILD)/place.odb $(FAST_MACRO_LIBS)
 $(BUILD)/stamps/global_route.sha: | $(BUILD)/cts.odb
 $(BUILD)/stamps/route.sha:        | $(BUILD)/global_route.odb
-$(BUILD)/stamps/finish.sha:       | $(BUILD)/route.odb
+$(BUILD)/stamps/eco.sha:          | $(BUILD)/route.odb $(BUILD)/route.spef
+$(BUILD)/stamps/finish.sha:       | $(BUILD)/eco.odb
 
 FORCE:
 
@@ -112,6 +115,12 @@ $(BUILD)/global_route.odb: $(BUILD)/stamps/global_route.sha
 $(BUILD)/route.odb: $(BUILD)/stamps/route.sha
 	$(call run,$(OPENROAD) flow/route.tcl,route)
 
+$(BUILD)/route.spef: $(BUILD)/route.odb flow/extract.tcl
+	$(call run,$(OPENROAD) flow/extract.tcl,extract)
+
+$(BUILD)/eco.odb: $(BUILD)/stamps/eco.sha
+	$(call run,$(OPENROAD) flow/eco.tcl,eco)
+
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.sha
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)
 
@@ -133,7 +142,7 @@ stage-%:
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth synth-sky130 floorplan pdn global-place place cts global-route route finish gds views
+.PHONY: synth synth-sky130 floorplan pdn global-place place cts global-route route eco finish gds views
 .PHONY: check-floorplan early ci-flow ci signoff netlist-def
 
 synth:        $(BUILD)/synth.v
@@ -144,6 +153,7 @@ place:        $(BUILD)/place.odb
 cts:          $(BUILD)/cts.odb
 global-route: $(BUILD)/global_route.odb
 route:        $(BUILD)/route.odb
+eco:          $(BUILD)/eco.odb
 finish:       $(BUILD)/final.odb
 gds:          $(BUILD)/final.gds
 views:        $(BUILD)/final.gds $(foreach corner,slow typ fast,$(BUILD)/final_$(corner).lib)

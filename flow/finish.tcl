@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
-open_checkpoint route
+open_checkpoint eco
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -27,3 +27,10 @@ write_abstract_lef -bloat_occupied_layers $build/final.lef
 
 report_stage_timing final
 report_design_area
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+save_image -width 700 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $build/reports/final.png

@@ -57,7 +57,7 @@ proc check_constraints {stage} {
     }
 }
 
-# Standard-cell and macro area in um2
+# Standard-cell and macro area in um2, fill cells left out
 proc instance_area {} {
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
@@ -65,6 +65,9 @@ proc instance_area {} {
     set macros 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getName] in $::env(FILL_CELLS)} {
+            continue
+        }
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         if {[$master isBlock]} {
             set macros [expr {$macros + $area}]

@@ -1,5 +1,5 @@
-Placement runs
-==============
+Flow runs
+=========
 
 Each row is one run of the flow on the IHP SG13G2 block, oldest first.
 Slack is setup slack at the slow corner (1.08 V, 125 C) with wires
@@ -22,6 +22,7 @@ p05    79d26fa         place   --        --           --        --    --        
 p06    81da8a9         place   -2.009    -910.0       0.000     --    --        --   3010.1 x 1504.4      55.4%
 p07    f9bbbf5 [2]_    place   -1.660    -960.9       0.000     --    --        --   3065.3 x 1530.9      55.7%
 p08    2014d27 [2]_    place   -1.264    -1,039.4     0.000     --    --        --   3065.3 x 1530.9      55.7%
+p09    61e9116         place   -0.612    -63.0        0.000     --    --        --   not kept             55.5%
 =====  ==============  ======  ========  ===========  ========  ====  ========  ===  ===================  =====
 
 A dash marks a figure that the run did not produce. p00 was stopped in
@@ -33,6 +34,39 @@ A dash marks a figure that the run did not produce. p00 was stopped in
 .. [1] The RTL of the working tree after that commit, copied while the top
    level was being connected, with two syntax errors mended in the copy
    (``!|expired_candidates`` and a signal used before its declaration).
+
+Full-flow runs
+--------------
+
+The runs below take the RTL at freeze (commit e702ebb) through the later
+stages. Each row is one stage of one run. Slack is at the slow corner, with
+propagated clocks from the clock tree on, and hold is the worst of the slow
+and fast corners. Wires are estimated from placement up to the clock tree
+and from global routing at global route. The routed rows are the sign-off
+command's own figures, with parasitics extracted from the layout.
+
+=====  ============  ========  ========  =======  ========  ===========  ======
+Run    Stage         WNS core  TNS core  Hold     Overflow  DRC          Util.
+                     (ns)      (ns)      (ns)               (router)
+=====  ============  ========  ========  =======  ========  ===========  ======
+r2     place         -0.114    -1.4      --       --        --           55.2%
+r2     cts           -0.047    -0.1      -0.057   --        --           60.0%
+r2     global route  --        --        --       431       --           --
+r3     place         -0.131    -2.7      --       --        --           55.1%
+r3     cts           -0.011    -0.0      -0.135   --        --           59.8%
+r3     global route  -1.461    -34.3     -0.138   0         --           60.4%
+r3     route         -2.976    -34.9     -0.198   0         0            60.4%
+r3b    global route  -0.518    -29.3     -0.068   0         --           60.5%
+=====  ============  ========  ========  =======  ========  ===========  ======
+
+Run r2 used a channel of 80 um between the SRAMs of a lane and stopped at
+global route. Runs r3 and r3b use 100 um. Run r3b starts from the clock
+tree database of r3 and repairs antennas before timing at global route,
+and its detailed routing was stopped to free the machine for the sign-off
+run of r3. The route row of r3 gives the slow corner of the whole sign-off
+run (``build/signoff/r3``), finished without the ECO stage.
+The hold figure of r3 at the clock tree is on ``clk_fabric``; ``clk_core``
+hold was met there.
 
 Synthesis runs
 --------------
@@ -46,6 +80,7 @@ Run    RTL         DTT entries  Cells     Buffers    Flip-flops  Change
 s01    ca6be28     8            159,795   84,714     17,023      first full synthesis
 s02    8f8cfe3     4            65,830    25         14,675      ABC maps without buffering
 s03    b8fb372     4            76,732    25         16,039      RETRY lifetime counters added (p07)
+s04    e702ebb     4            76,075    25         16,068      RTL at freeze (r2, r3, r3b)
 =====  ==========  ===========  ========  =========  ==========  ====================================
 
 No setting of ``DTT_ENTRIES`` in the accepted range of 4 to 12 comes near the planned 31,000 cells, so it is set to 4, the nearest.
@@ -64,9 +99,15 @@ Record                                Decision
 ``06_repair_after_legalization.rst``  setup repair stays ahead of legalization (p04 to p06)
 ``07_mode_trees.rst``                 test_mode tree and repair of the mode nets (p06 to p07)
 ``08_placement_p08.rst``              the remaining setup paths are repeater chains and the phase fanout
+``09_placement_p09.rst``              phase copies and no small repeaters in setup repair (p08 to p09)
+``10_clock_tree_c01.rst``             clock tree sized on Metal5 wires, clusters of 8 within 100 um
+``11_global_route.rst``               layer room for the SRAM channels, a 100 um channel, antennas first
+``12_route_r3.rst``                   the first routed block and its worst net
+``13_signoff_r3.rst``                 the first whole sign-off run, and the project's own checks
 ====================================  ============================================================
 
 ``p08_placement_density.png`` is the placement density of p08 after
 detailed placement, in 40 um bins, with the eight SRAMs at the west edge and
-the pins on all four sides. The die of p08 is 3085.4 x 1553.6 um, and its
-floorplan counted 46.0% (51.0% with scan flops) before placement.
+the pins on all four sides. ``r3_layout.png`` is the routed block of r3
+without its supply nets. The die of r3 is 3,081.12 x 1,553.58 um, fixed at
+RTL freeze, and its floorplan counted 46.0% (51.0% with scan flops).

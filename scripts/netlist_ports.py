@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# netlist_ports.py : testbench signals for a bit-blasted netlist
+# netlist_ports.py : testbench signals for a netlist's ports
 # ============================================================================
 
 import argparse
@@ -28,20 +28,28 @@ if not start:
 end = text.find("endmodule", start.end())
 body = text[start.end():end]
 
-declaration = re.compile(r"^\s*(input|output)\s+(\\\S+|[A-Za-z_]\w*)\s*;", re.M)
+# A port is a bus (input [31:0] name), a scalar, or one bit of a bus that
+# synthesis split into its own escaped port
+declaration = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):0\]\s+)?(\\\S+|[A-Za-z_]\w*)\s*;", re.M)
 bit_name    = re.compile(r"^\\?([A-Za-z_]\w*)\[(\d+)\]$")
 
 ports = []
 width = {}
 direction = {}
 for match in declaration.finditer(body):
-    port = match.group(2)
+    port = match.group(3)
     name = port.lstrip("\\")
+    direction_name = match.group(1)
+    if match.group(2) is not None:
+        ports.append((port, name, "bus"))
+        direction[name] = direction_name
+        width[name] = int(match.group(2)) + 1
+        continue
     bit = bit_name.match(port)
     base = bit.group(1) if bit else name
     index = int(bit.group(2)) if bit else None
     ports.append((port, base, index))
-    direction[base] = match.group(1)
+    direction[base] = direction_name
     if index is not None:
         width[base] = max(width.get(base, 0), index + 1)
     else:
@@ -65,7 +73,7 @@ with open(arguments.declarations, "w") as out:
 with open(arguments.connections, "w") as out:
     lines = []
     for port, base, index in ports:
-        signal = f"{base}[{index}]" if index is not None else base
+        signal = f"{base}[{index}]" if index not in (None, "bus") else base
         if port.startswith("\\"):
             lines.append(f"    .{port} ({signal})")
         else:

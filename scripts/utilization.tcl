@@ -17,10 +17,12 @@ foreach {stage path} $::env(UTILIZATION_STAGES) {
     set block [[$database getChip] getBlock]
     set dbu   [$block getDbUnitsPerMicron]
 
-    # Cell and macro area
+    # Cell and macro area, fill cells left out
     set counts {}
     foreach inst [$block getInsts] {
-        dict incr counts [$inst getMaster]
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+            dict incr counts [$inst getMaster]
+        }
     }
     set cells       0.0
     set macros      0.0

@@ -1,6 +1,9 @@
 include = "signoff/cerium_xbar.limits.toml"
 design  = "design.json"
 
+# 77,000 cells and eight SRAMs, flat: every tool gets three times its time-out
+patience = 3
+
 [files]
 synth = "build/cerium_xbar/synth.v"
 odb   = "build/cerium_xbar/final.odb"

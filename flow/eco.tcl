@@ -1,0 +1,77 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+open_checkpoint route both
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ----------------------------------------------------------------------------
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/route.spef
+}
+report_stage_timing eco_before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Each cell's place and master are kept, so that the nets of every new,
+# moved or resized cell can be found and routed again
+proc cell_states {} {
+    set states {}
+    foreach inst [$::block getInsts] {
+        dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $states
+}
+
+remove_fillers
+set before [cell_states]
+global_route -start_incremental
+repair_setup_and_hold
+detailed_placement
+
+set changed {}
+dict for {name state} [cell_states] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+        continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::report "ECO: [dict size $changed] nets to route again"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed routing, antennas and fill, as in the route stage
+# ----------------------------------------------------------------------------
+set route_options [list -output_drc $build/reports/eco.drc.rpt -verbose 1 \
+                       -droute_end_iter $::env(ROUTE_ITERATIONS)]
+detailed_route {*}$route_options
+
+set round 0
+while {[check_antennas -report_file $build/reports/eco.antenna.txt] > 0 && $round < 3} {
+    repair_antennas $::env(ANTENNA_CELL) -ratio_margin 10
+    detailed_route {*}$route_options
+    incr round
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose -report_file_name $build/reports/eco.check_placement.txt
+
+save_checkpoint eco
