@@ -59,19 +59,6 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # Detailed routing, antennas and fill, as in the route stage
 # ----------------------------------------------------------------------------
-set route_options [list -output_drc $build/reports/eco.drc.rpt -verbose 1 \
-                       -droute_end_iter $::env(ROUTE_ITERATIONS)]
-detailed_route {*}$route_options
-
-set round 0
-while {[check_antennas -report_file $build/reports/eco.antenna.txt] > 0 && $round < 3} {
-    repair_antennas $::env(ANTENNA_CELL) -ratio_margin 10
-    detailed_route {*}$route_options
-    incr round
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose -report_file_name $build/reports/eco.check_placement.txt
+route_and_fill eco
 
 save_checkpoint eco

@@ -129,6 +129,29 @@ proc repair_setup_and_hold {} {
 }
 
 # ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+# Each antenna left on the routed wires gets a diode or a jumper and another
+# pass, three rounds at most. Fill cells carry only supply pins, so they go
+# in after the router. The kit's decap cells are left out.
+proc route_and_fill {stage} {
+    set options [list -output_drc $::build/reports/$stage.drc.rpt -verbose 1 \
+                     -droute_end_iter $::env(ROUTE_ITERATIONS)]
+    detailed_route {*}$options
+
+    set round 0
+    while {[check_antennas -report_file $::build/reports/$stage.antenna.txt] > 0 && $round < 3} {
+        repair_antennas $::env(ANTENNA_CELL) -ratio_margin 10
+        detailed_route {*}$options
+        incr round
+    }
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose -report_file_name $::build/reports/$stage.check_placement.txt
+}
+
+# ----------------------------------------------------------------------------
 # Stage reports
 # ----------------------------------------------------------------------------
 # Worst and total negative slack of the endpoints that a clock captures
