@@ -8,41 +8,61 @@ A 32-bit AHB-Lite slave on the 50 MHz fabric clock holds the configuration and t
 The core runs at 133.33 MHz, twice the backplane rate, so each SRAM alternates a write slot and a read slot.
 The same RTL with the sky130 wrappers is synthesized as the reference level `cerium_xbar_sky130`.
 
-![Placement density of run p08 after detailed placement](runs/p08_placement_density.png)
+![Routed layout of run r3](runs/r3_layout.png)
 
 The block is **not signed off**.
-It is placed on its floorplan but not yet taken through the clock tree, routing and GDS, and the placed setup slack is short of its target.
+The list of open items is in `signoff/pending`, and the figures below say where each target stands.
 
 ## Targets and results
 
 The table below gives each target of the specification against the latest measured figure, with the run that gave it.
-Bench figures come from `signoff run signoff/cerium_xbar.toml --only lock,design,bench,mutants` on commit 3fe82dd (the CI run of `make ci`).
-Flow figures come from the run table in `runs/README.rst`.
+The RTL is frozen at commit e702ebb, and every flow figure comes from run r3 on that RTL (flow of commit d67856c, finished from the routed database without the ECO stage), recorded in `runs/README.rst`.
+Bench figures come from `signoff run signoff/cerium_xbar.toml --only design,bench,mutants,coverage` on the same RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, four disjoint pairs | at least 2,100 MB/s | 2,133.3 MB/s | bench, test=workload |
 | Posted write latency, west to east | at most 9 core cycles | 8 (6 without a switch of target) | bench, test=latency |
 | Completion latency, east to west | at most 9 core cycles | 6 | bench, test=latency |
-| Core clock, slow corner, placed | setup slack at least -0.375 ns at this stage | -1.264 ns (TNS -1,039 ns) | placement p08, commit 2014d27 |
-| Fabric clock, slow corner, placed | met | met (0 ns WNS) | placement p08 |
-| Starting utilization | 46% | 46.0% (55.7% placed, with scan) | placement p08 |
-| Core outline, about 2:1 | planned 2,640 x 1,320 um | 3,065.3 x 1,530.9 um | placement p08 |
-| Cell count | planned 31,000, ceiling 62,000 | 76,732 at `DTT_ENTRIES` = 4 | synthesis s03 |
-| Mutants caught | 85% of all, 70% in control | 80% and 50% | bench and mutants run on 45ba3d5 |
-| Static IR drop | at most 3% per rail | not measured | needs routing |
-| Sign-off | SIGNOFF PASS | not run | needs GDS |
+| Core clock setup, placed, slow corner | at least -0.375 ns (5% of 7.5 ns) | -0.131 ns (TNS -2.7 ns) | r3, place |
+| Core clock setup, routed, slow corner | met | -2.976 ns, 169 endpoints (TNS -34.9 ns) | r3, sign-off |
+| Hold, every corner and mode | met | -0.198 ns slow, -0.166 ns fast (10 and 47 endpoints) | r3, sign-off |
+| Fabric clock, routed | met | met | r3, sign-off |
+| Starting utilization | 46% | 46.0% (51.0% with scan, 55.1% placed, 60.4% routed) | r3 |
+| Outline, about 2:1 | fixed at RTL freeze | core 3,060.96 x 1,530.90 um, die 3,081.12 x 1,553.58 um (4.787 mm2) | freeze, e702ebb |
+| Cell count | planned 31,000, size check at 1.5 x 62,000 | 76,075 at `DTT_ENTRIES` = 4 | synthesis s04 |
+| Port registers near the mean clock arrival | sign-off bound | met (clocks check) | r3, sign-off |
+| Static IR drop | at most 3% per rail | met (ir check) | r3, sign-off |
+| DRC, LVS, antennas, routing | clean | LVS, antennas and routing clean; DRC: eight of the nine deck parts found nothing, the ninth had not ended when these figures were taken | r3, sign-off |
+| Mutants caught | 85% of all, 70% in control | 28 of 30 and 16 of 20 | bench on e702ebb |
+| Coverage, lines and branches | at least 90% | 99.3% and 98.1% | bench on e702ebb |
+| Sky130 reference | no unmapped cells, same bench | 65,663 cells, all function and logic checks pass | reference sign-off |
+| Sign-off | SIGNOFF PASS | not signed off: slack and electrical fail in the whole run of r3, 24 other checks pass | r3, sign-off |
+
 
 ## Status
 
-Closed: the specification, the interface specification, the review table, both Murphi protocol models (`make model`), the full RTL at 4 DTT entries, the testbench with its twelve runs (all passing), the sky130 reference synthesis with no unmapped cells, and the IHP flow through detailed placement on the designed floorplan, with the project's floorplan and scan check and the early sign-off passing in CI.
+Closed: the specification, the interface specification, the review table, both Murphi protocol models (`make model`), the full RTL at 4 DTT entries and its testbench, and the flow from synthesis through clock tree, routing, GDS and the hand-off views.
+The RTL is frozen at commit e702ebb, and from then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+The outline was fixed at freeze (`flow/config.mk`), and coverage runs in CI.
 
-Open, each listed in `signoff/pending` where the sign-off command measures it:
+Run r3 took the frozen RTL to a routed GDS, and `signoff run signoff/cerium_xbar.toml` ran on it whole, in both modes at the slow, typical and fast corners (`runs/13_signoff_r3.rst`).
+The sky130 reference passed `signoff run signoff/cerium_xbar_sky130.toml --only function,logic`.
+The project's own checks on r3: the floorplan and scan check, the scan shift through all 16 chains, the four-state run and the clock report pass.
+Utilization after routing (60.4%) is above the specification's expected 57%, and the beat-for-beat log comparison of the sky130 reference and the IHP final netlist differs in 4 of 48 gate-level runs.
 
-- Placed setup slack on `clk_core` is -1.264 ns against the -0.375 ns target. The remaining paths are repeater chains of the smallest buffer and the fanout of the phase register (`runs/08_placement_p08.rst`).
-- The mutant check catches 24 of 30 mutants (bar 85%) and 10 of 20 in control logic (bar 70%).
-- The cell count is 2.5 times the planning estimate and above the 62,000 planned in the limits (the size check allows 1.5 times that, buffers aside).
-- Clock tree, routing, GDS, the full sign-off run, coverage and the gate-level and reference-netlist runs have not been done.
+The committed flow runs an ECO stage on the routed database before the finish stage, which r3 did not.
+Run r3e applied it to a copy of r3 and cut the worst setup slack to -0.464 ns and hold to -0.006 ns in `signoff run --only timing` (`runs/14_eco_r3e.rst`); the whole sign-off run was not repeated on it.
+
+Open, each listed in `signoff/pending` with its figure:
+
+- Setup and hold at the slow and fast corners (r3: -2.976 ns and -0.198 ns; r3e after the ECO: -0.464 ns and -0.006 ns).
+- Slew, capacitance and fanout: one long net and the head registers of a front end in r3, the SRAM data inputs behind hold buffers in r3e, and seven clock buffers at the roots of gated clock trees with up to 32 sinks.
+- Utilization after routing, 60.4% against the expected 57%.
+- The log comparison of the two netlists: 68 differences, only in the random runs from two of the random starts; the cause was not found.
+- The first whole run gave no verdict line before these records were written: the DRC deck's last part, `gatesim` (all 96 gate-level runs printed BENCH PASS), `goals` and `record` had not reported. `runs/signoff.csv` has not been recorded yet.
+- Issue-level work left: one `make signoff` from a clean checkout through the ECO stage, the clock fanout at the gated tree roots, the SRAM input slews, and the cause of the log differences.
+
 
 ## Build and test
 
@@ -53,17 +73,22 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/cerium_xbar.toml --only lock,design,bench`, the flow through global placement with the project's floorplan and scan check, `signoff run --early` on the placed database, and the sky130 reference synthesis with `signoff run --early` on its netlist.
+It runs `signoff run signoff/cerium_xbar.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with the project's floorplan and scan check, `signoff run --early` on the placed database, and the sky130 reference synthesis with `signoff run --early` on its netlist.
 
-| Target | What it builds |
+The targets below build the block and its views.
+Each stage is rebuilt when the content of its inputs or settings changes.
+
+| Target | What it builds or runs |
 |---|---|
 | `make synth` | flat IHP netlist, `build/cerium_xbar/synth.v` |
-| `make floorplan`, `pdn`, `global-place`, `place` | one checkpoint database per stage in `build/cerium_xbar/` |
+| `make floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `route` | one checkpoint database per stage in `build/cerium_xbar/` |
+| `make finish`, `gds`, `views` | final database, netlist, DEF, SPEF, abstract, GDS and the block's Liberty views at three corners |
+| `make signoff` | every level from a clean checkout to GDS, the `signoff` command on both levels, and the project's own checks |
 | `make check-floorplan` | the project's floorplan and scan check on the placed database |
-| `make synth-sky130` | the sky130 reference netlist |
+| `make scan-sim`, `xcheck` | scan shift through every chain, and the four-state Icarus run, on a netlist |
+| `make clock-report`, `utilization`, `compare-logs` | clock arrival at port registers and SRAMs, utilization by stage, and the beat-for-beat log comparison of the two netlists |
+| `make synth-sky130` | the sky130 reference netlist and its unplaced DEF |
 | `make model` | both Murphi protocol models (outside CI) |
-
-Each stage is rebuilt when the content of its inputs or settings changes.
 
 ## Documents
 
@@ -71,6 +96,7 @@ Each stage is rebuilt when the content of its inputs or settings changes.
 |---|---|
 | `doc/spec.rst` | the specification: clocks, units, pipeline, memories, size, floorplan, budgets |
 | `doc/interface.rst` | ports, link protocol, transactions, timeouts, registers and resets, as the bench checks them |
+| `doc/integration.rst` | hand-off views, supplies and the kit-difference list |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
 | `doc/models.rst` | the Murphi protocol models and their findings |
 | `runs/README.rst` | the run table and the records of the runs that decided something |
