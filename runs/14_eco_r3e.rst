@@ -27,7 +27,7 @@ r3e    routed, after the ECO  -0.066    -0.1      0.000      60.5%
 =====  =====================  ========  ========  =========  ===========
 
 The ECO stage took about 50 minutes on six threads while other runs
-shared the machine, most of it in the two routing passes.
+ran on the machine at the same time, most of it in the two routing passes.
 
 The sign-off command then timed the finished database of r3e with
 ``--only timing,routing,antenna,placement`` (``build/signoff/r3e``, a copy

@@ -61,7 +61,7 @@ Open, each listed in `signoff/pending` with its figure:
 - Utilization after routing, 60.4% against the expected 57%.
 - The log comparison of the two netlists: 68 differences, only in the random runs from two of the random starts; the cause was not found.
 - The first whole run gave no verdict line before these records were written: the DRC deck's last part, `gatesim` (all 96 gate-level runs printed BENCH PASS), `goals` and `record` had not reported. `runs/signoff.csv` has not been recorded yet.
-- Issue-level work left: one `make signoff` from a clean checkout through the ECO stage, the clock fanout at the gated tree roots, the SRAM input slews, and the cause of the log differences.
+- Work left: one `make signoff` from a clean checkout through the ECO stage, the clock fanout at the gated tree roots, the SRAM input slews, and the cause of the log differences.
 
 
 ## Build and test
