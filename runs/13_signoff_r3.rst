@@ -59,13 +59,16 @@ Every other check passed::
     PASS  rtl          7 of 7 items passed, 1473 s
     PASS  mutants      2 of 2 items passed, 1491 s
 
-When these records were written, the run had not printed its verdict.
-The last part of the DRC deck (the rules in ``extra0.drc``) was still
-running after 80 minutes, and the eight other parts had ended with no
-item. ``gatesim``, ``goals`` and ``record`` had not reported either,
-although all 96 gate-level runs in ``gatesim/`` had printed BENCH PASS.
-``runs/signoff.csv`` does not exist yet, since the run was made without
-``--record``.
+The run ended in 103 minutes, most of it in the DRC deck, with this
+verdict and these figures::
+
+    ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for cerium_xbar: run once with --record, and commit it
+    figures: bench_mbytes_per_s=2133.3 bench_write_latency_cycles=8 bench_completion_latency_cycles=6 synth_cells=76067 die_area_um2=4.7868e+06 core_area_um2=4.686e+06 cell_area_um2=2.0866e+06 wire_length_um=9.1823e+06 power_mw=136.3 period_ns=7.5 setup_slack_ns=-2.9758 hold_slack_ns=-0.19776
+    SIGNOFF FAIL cerium_xbar (not signed off): 27 passed; failed: slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+DRC passed with the note that density was not checked, and gatesim and
+goals passed after the lines above were taken.
 
 The setup misses have two causes. The worst paths pass the unrepaired
 ``sg13g2_o21ai_1`` net of record 12 (-2.976 ns). The other misses, down

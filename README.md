@@ -33,11 +33,12 @@ Bench figures come from `signoff run signoff/cerium_xbar.toml --only design,benc
 | Cell count | planned 31,000, size check at 1.5 x 62,000 | 76,075 at `DTT_ENTRIES` = 4 | synthesis s04 |
 | Port registers near the mean clock arrival | sign-off bound | met (clocks check) | r3, sign-off |
 | Static IR drop | at most 3% per rail | met (ir check) | r3, sign-off |
-| DRC, LVS, antennas, routing | clean | LVS, antennas and routing clean; DRC: eight of the nine deck parts found nothing, the ninth had not ended when these figures were taken | r3, sign-off |
+| Power, workload run | no bound | 136.3 mW | r3, sign-off |
+| DRC, LVS, antennas, routing | clean | DRC (density not checked), LVS, antennas and routing clean | r3, sign-off |
 | Mutants caught | 85% of all, 70% in control | 28 of 30 and 16 of 20 | bench on e702ebb |
 | Coverage, lines and branches | at least 90% | 99.3% and 98.1% | bench on e702ebb |
 | Sky130 reference | no unmapped cells, same bench | 65,663 cells, all function and logic checks pass | reference sign-off |
-| Sign-off | SIGNOFF PASS | not signed off: slack and electrical fail in the whole run of r3, 24 other checks pass | r3, sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical and record fail, 27 checks pass | r3, sign-off |
 
 
 ## Status
@@ -60,7 +61,7 @@ Open, each listed in `signoff/pending` with its figure:
 - Slew, capacitance and fanout: one long net and the head registers of a front end in r3, the SRAM data inputs behind hold buffers in r3e, and seven clock buffers at the roots of gated clock trees with up to 32 sinks.
 - Utilization after routing, 60.4% against the expected 57%.
 - The log comparison of the two netlists: 68 differences, only in the random runs from two of the random starts; the cause was not found.
-- The first whole run gave no verdict line before these records were written: the DRC deck's last part, `gatesim` (all 96 gate-level runs printed BENCH PASS), `goals` and `record` had not reported. `runs/signoff.csv` has not been recorded yet.
+- The record check: `runs/signoff.csv` has no row yet, because the first whole run was made without `--record`.
 - Work left: one `make signoff` from a clean checkout through the ECO stage, the clock fanout at the gated tree roots, the SRAM input slews, and the cause of the log differences.
 
 
