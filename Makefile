@@ -131,7 +131,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 $(BUILD)/final_slow.lib: LIBS = $(SLOW_LIBS) $(SLOW_MACRO_LIBS)
 $(BUILD)/final_typ.lib:  LIBS = $(TYP_LIBS) $(TYP_MACRO_LIBS)
 $(BUILD)/final_fast.lib: LIBS = $(FAST_LIBS) $(FAST_MACRO_LIBS)
-$(BUILD)/final_%.lib: $(BUILD)/final.odb $(FAST_MACRO_LIBS) $(TYP_MACRO_LIBS) flow/timing_model.tcl
+$(BUILD)/final_%.lib: $(BUILD)/final.odb $(FAST_MACRO_LIBS) $(TYP_MACRO_LIBS) flow/open.tcl flow/timing_model.tcl
 	CORNER=$* LIBS="$(LIBS)" $(call run,$(OPENROAD) flow/timing_model.tcl,timing_model_$*)
 
 # One stage again on the database that the last one saved, by hand
@@ -201,7 +201,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff steps failed:$$failed"; exit 1; fi
 
 signoff-block: views
-	signoff run signoff/cerium_xbar.toml -j $(THREADS)
+	signoff run signoff/cerium_xbar.toml --record -j $(THREADS)
 
 signoff-reference:
 	$(MAKE) synth-sky130

@@ -77,7 +77,7 @@ CTS_BUFFERS          = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_ROOT_BUFFER      = sg13g2_buf_16
 CTS_CLUSTER_SIZE     = 8
 CTS_CLUSTER_DIAMETER = 100
-CTS_BUF_DISTANCE     = 400
+CTS_BUF_DISTANCE     = 150
 CTS_WIRE_LAYER       = Metal5
 HOLD_MARGIN          = 0.05
 

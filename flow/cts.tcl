@@ -10,7 +10,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Clock trees
 # ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 holds on clock nets too, so each leaf cluster
-# takes at most 8 sinks. The tree is sized with Metal5 wires: with the kit's
+# takes at most 8 sinks, and buffers stand at most 150 um apart (at 400 um
+# the roots of seven gated trees drove 16 to 32 buffers). The tree is sized with Metal5 wires: with the kit's
 # mixed clock wire estimate it put a buffer every 100 um across the 3 mm die
 # and reached 3.5 ns of insertion delay. The roots get no wide-spacing rule,
 # because global routing gave the rules up one net per round of 30

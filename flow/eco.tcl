@@ -11,8 +11,12 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Parasitics of the routed wires
 # ----------------------------------------------------------------------------
+# Nets that the repair adds or changes have no extracted parasitics. With
+# placement estimates loaded first they take those; without them they count
+# as bare pins, and repair left single buffers driving 0.4 pF.
+estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/route.spef
+    read_spef -corner $corner [corner_spef $build/route.spef $corner]
 }
 report_stage_timing eco_before
 

@@ -21,7 +21,7 @@ write_sdc -no_timestamp $build/final.sdc
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+read_spef [corner_spef $build/final.spef slow]
 
 write_abstract_lef -bloat_occupied_layers $build/final.lef
 

@@ -152,6 +152,22 @@ proc route_and_fill {stage} {
 }
 
 # ----------------------------------------------------------------------------
+# Corner parasitics
+# ----------------------------------------------------------------------------
+# The slow corner takes the extracted wire capacitance raised by 12% and the
+# fast corner lowered by 12%, as in the sign-off timing. Each corner reads a
+# copy of the SPEF with the scale written into its unit line.
+proc corner_spef {spef corner} {
+    set scale [dict get {slow 1.12 typ 1.00 fast 0.88} $corner]
+    set copy  [file rootname $spef]_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $copy
+    if {[catch {exec grep -q "^\\*C_UNIT $scale PF\$" $copy}]} {
+        utl::error FLW 30 "$spef has no capacitance unit line to scale"
+    }
+    return $copy
+}
+
+# ----------------------------------------------------------------------------
 # Stage reports
 # ----------------------------------------------------------------------------
 # Worst and total negative slack of the endpoints that a clock captures

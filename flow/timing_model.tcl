@@ -4,8 +4,7 @@
 
 # Each corner is written in a session of its own, because with several
 # corners loaded the fast view takes the slow clock-to-output delays.
-set_thread_count $::env(THREADS)
-set build  $::env(BUILD)
+source [file join [file dirname [info script]] open.tcl]
 set corner $::env(CORNER)
 
 foreach lib $::env(LIBS) {
@@ -17,6 +16,6 @@ foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+read_spef [corner_spef $build/final.spef $corner]
 
 write_timing_model -library_name $::env(TOP)_$corner $build/final_$corner.lib
