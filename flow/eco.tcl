@@ -9,18 +9,6 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Parasitics of the routed wires
-# ----------------------------------------------------------------------------
-# Nets that the repair adds or changes have no extracted parasitics. With
-# placement estimates loaded first they take those; without them they count
-# as bare pins, and repair left single buffers driving 0.4 pF.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner [corner_spef $build/route.spef $corner]
-}
-report_stage_timing eco_before
-
-# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Each cell's place and master are kept, so that the nets of every new,
@@ -36,6 +24,22 @@ proc cell_states {} {
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ----------------------------------------------------------------------------
+# Nets that the repair adds or changes have no extracted parasitics. With
+# placement estimates loaded first they take those; without them they count
+# as bare pins, and repair left single buffers driving 0.4 pF. Both are read
+# after the fill is taken out, because repair stops on a net changed since
+# the last estimate (EST-0104).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner [corner_spef $build/route.spef $corner]
+}
+report_stage_timing eco_before
+
+# Electrical, setup and hold repair
 repair_setup_and_hold
 detailed_placement
 
