@@ -709,6 +709,7 @@ Software clears it by clearing ``ERROR_VALID``, and a phase error holds it until
 
 ``rst_core_n`` is asserted asynchronously and released through a two-stage synchronizer on ``clk_core``.
 On assertion every valid and ready output of the backplane links falls at once, at any point of the backplane cycle.
+Before the first core reset after power-up, the backplane outputs are undefined, and the neighbours must ignore them.
 A beat whose handshake edge has not passed when the reset is asserted is not transferred, and the neighbours must drop it as well.
 The posted bursts, delayed entries, arbiter state and timeout counts are cleared, and all transactions in flight are lost.
 The AHB registers, the error capture and the interrupt keep their values, and AHB transfers go on during the reset.

@@ -49,6 +49,7 @@ module cx_target_bfm
   int          sent          = 0;
   int          burst_beats   = 0;
   int          idle          = 0;
+  bit          reset_seen    = 1'b0;
   longint      cycle         = 0;
   logic        req_offered   = 1'b0;
   logic        cpl_offered   = 1'b0;
@@ -206,7 +207,13 @@ module cx_target_bfm
       req_ready   <= offer_ready();
     end else begin
       cycle++;
-      if (req_valid && req_offered && !core_reset) begin
+
+      // The link outputs are undefined until the first core reset, so beats
+      // offered before it are left on the link
+      if (core_reset) begin
+        reset_seen = 1'b1;
+      end
+      if (req_valid && req_offered && !core_reset && reset_seen) begin
         take_request();
       end
       if (cpl_valid && cpl_offered && !core_reset) begin
