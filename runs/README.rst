@@ -104,6 +104,8 @@ Record                                Decision
 ``11_global_route.rst``               layer room for the SRAM channels, a 100 um channel, antennas first
 ``12_route_r3.rst``                   the first routed block and its worst net
 ``13_signoff_r3.rst``                 the first whole sign-off run, and the project's own checks
+``14_eco_r3e.rst``                    the ECO stage on the routed database of r3
+``15_eco_parasitics_r3f.rst``         corner wire capacitance and estimates for the ECO's new nets
 ====================================  ============================================================
 
 ``p08_placement_density.png`` is the placement density of p08 after
