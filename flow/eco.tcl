@@ -39,8 +39,20 @@ foreach corner {slow fast} {
 }
 report_stage_timing eco_before
 
-# Electrical, setup and hold repair
-repair_setup_and_hold
+# Electrical, setup and hold repair. Setup repair removes no buffers here:
+# incremental global routing stopped on joining the routes of a removed
+# buffer's two nets (GRT-0703).
+hold_mode_pins 0
+repair_design -match_cell_footprint
+hold_mode_pins 1
+
+set_dont_use $::env(REPEATER_DONT_USE)
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+unset_dont_use $::env(REPEATER_DONT_USE)
+
+hold_mode_pins 0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+hold_mode_pins 1
 detailed_placement
 
 set changed {}
