@@ -16,14 +16,18 @@ Layout                   ``final.gds``, from the final DEF and the kit's layouts
 Abstract                 ``final.lef``, with every occupied layer blocked
 Timing models            ``final_slow.lib``, ``final_typ.lib``, ``final_fast.lib``
 Scan-inserted netlist    ``final.v``, without fill cells
-Parasitics               ``final.spef``, from the kit's extraction rules
+Parasitics               ``final.spef``, from the kit's extraction rules (nominal)
 Constraints              ``constraints/func.sdc`` and ``constraints/shift.sdc``
 Pin order                ``flow/pin_order.cfg``
 Database                 ``final.odb``
 =======================  ==========================================================
 
 Each timing model is written in a session that holds only its own corner,
-so that the fast model carries the fast clock-to-output delays.
+so that the fast model carries the fast clock-to-output delays. The
+extraction rules are nominal, so the slow model reads the extracted wire
+capacitance raised by 12% and the fast model lowered by 12%, the same
+scale that the sign-off timing applies. The SPEF itself is nominal, and a
+chip-level timer must scale it the same way at those corners.
 
 2. Supplies and grid
 ====================
