@@ -57,6 +57,11 @@ r3     cts           -0.011    -0.0      -0.135   --        --           59.8%
 r3     global route  -1.461    -34.3     -0.138   0         --           60.4%
 r3     route         -2.976    -34.9     -0.198   0         0            60.4%
 r3b    global route  -0.518    -29.3     -0.068   0         --           60.5%
+r3f    eco           -0.335    -2.3      met      --        --           60.5%
+r4     place         -0.131    -2.7      --       --        --           55.1%
+r4     cts           -0.057    -0.1      met      --        --           60.5%
+r4     global route  -0.364    -27.6     met      0         --           61.2%
+r4     eco           -0.264    -4.1      met      0         0            61.3%
 =====  ============  ========  ========  =======  ========  ===========  ======
 
 Run r2 used a channel of 80 um between the SRAMs of a lane and stopped at
@@ -67,6 +72,10 @@ run of r3. The route row of r3 gives the slow corner of the whole sign-off
 run (``build/signoff/r3``), finished without the ECO stage.
 The hold figure of r3 at the clock tree is on ``clk_fabric``; ``clk_core``
 hold was met there.
+Run r3f repeats the ECO stage on the routed database of r3 with the
+corner wire capacitance of record 15, and its row gives
+``signoff run --only timing``. Run r4 is ``make signoff`` from a clean
+checkout (record 16), and its eco row gives the whole sign-off run.
 
 Synthesis runs
 --------------
@@ -106,10 +115,15 @@ Record                                Decision
 ``13_signoff_r3.rst``                 the first whole sign-off run, and the project's own checks
 ``14_eco_r3e.rst``                    the ECO stage on the routed database of r3
 ``15_eco_parasitics_r3f.rst``         corner wire capacitance and estimates for the ECO's new nets
+``16_signoff_r4.rst``                 make signoff from a clean checkout, the sign-off run and own checks
 ====================================  ============================================================
 
 ``p08_placement_density.png`` is the placement density of p08 after
 detailed placement, in 40 um bins, with the eight SRAMs at the west edge and
-the pins on all four sides. ``r3_layout.png`` is the routed block of r3
-without its supply nets. The die of r3 is 3,081.12 x 1,553.58 um, fixed at
-RTL freeze, and its floorplan counted 46.0% (51.0% with scan flops).
+the pins on all four sides. ``r3_layout.png`` and ``r4_layout.png`` are the
+routed blocks of r3 and r4 without their supply nets. The die of both is
+3,081.12 x 1,553.58 um, fixed at RTL freeze, and its floorplan counted 46.0% (51.0% with scan flops).
+
+``signoff.csv`` holds the main figures of the whole sign-off run of r4. It
+is written by ``signoff run --record``, which ``make signoff`` calls, and
+the record check compares later runs with it.

@@ -8,7 +8,7 @@ A 32-bit AHB-Lite slave on the 50 MHz fabric clock holds the configuration and t
 The core runs at 133.33 MHz, twice the backplane rate, so each SRAM alternates a write slot and a read slot.
 The same RTL with the sky130 wrappers is synthesized as the reference level `cerium_xbar_sky130`.
 
-![Routed layout of run r3](runs/r3_layout.png)
+![Routed layout of run r4](runs/r4_layout.png)
 
 The block is **not signed off**.
 The list of open items is in `signoff/pending`, and the figures below say where each target stands.
@@ -16,54 +16,53 @@ The list of open items is in `signoff/pending`, and the figures below say where 
 ## Targets and results
 
 The table below gives each target of the specification against the latest measured figure, with the run that gave it.
-The RTL is frozen at commit e702ebb, and every flow figure comes from run r3 on that RTL (flow of commit d67856c, finished from the routed database without the ECO stage), recorded in `runs/README.rst`.
-Bench figures come from `signoff run signoff/cerium_xbar.toml --only design,bench,mutants,coverage` on the same RTL.
+The RTL is frozen at commit e702ebb.
+Flow and sign-off figures come from run r4, which is `make signoff` from a clean checkout (flow of commit 78f0036), recorded in `runs/16_signoff_r4.rst`.
+Bench figures come from the same sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, four disjoint pairs | at least 2,100 MB/s | 2,133.3 MB/s | bench, test=workload |
-| Posted write latency, west to east | at most 9 core cycles | 8 (6 without a switch of target) | bench, test=latency |
-| Completion latency, east to west | at most 9 core cycles | 6 | bench, test=latency |
-| Core clock setup, placed, slow corner | at least -0.375 ns (5% of 7.5 ns) | -0.131 ns (TNS -2.7 ns) | r3, place |
-| Core clock setup, routed, slow corner | met | -2.976 ns, 169 endpoints (TNS -34.9 ns) | r3, sign-off |
-| Hold, every corner and mode | met | -0.198 ns slow, -0.166 ns fast (10 and 47 endpoints) | r3, sign-off |
-| Fabric clock, routed | met | met | r3, sign-off |
-| Starting utilization | 46% | 46.0% (51.0% with scan, 55.1% placed, 60.4% routed) | r3 |
+| Throughput, four disjoint pairs | at least 2,100 MB/s | 2,133.3 MB/s | r4, bench, test=workload |
+| Posted write latency, west to east | at most 9 core cycles | 8 (6 without a switch of target) | r4, bench, test=latency |
+| Completion latency, east to west | at most 9 core cycles | 6 | r4, bench, test=latency |
+| Core clock setup, placed, slow corner | at least -0.375 ns (5% of 7.5 ns) | -0.131 ns (TNS -2.7 ns) | r4, place |
+| Core clock setup, routed, slow corner | met | -0.264 ns, 65 endpoints (TNS -4.08 ns) | r4, sign-off |
+| Hold, every corner and mode | met | met | r4, sign-off |
+| Fabric clock, routed | met | met | r4, sign-off |
+| Starting utilization | 46% | 46.0% (51.0% with scan, 55.1% placed, 61.3% routed) | r4 |
 | Outline, about 2:1 | fixed at RTL freeze | core 3,060.96 x 1,530.90 um, die 3,081.12 x 1,553.58 um (4.787 mm2) | freeze, e702ebb |
 | Cell count | planned 31,000, size check at 1.5 x 62,000 | 76,075 at `DTT_ENTRIES` = 4 | synthesis s04 |
-| Port registers near the mean clock arrival | sign-off bound | met (clocks check) | r3, sign-off |
-| Static IR drop | at most 3% per rail | met (ir check) | r3, sign-off |
-| Power, workload run | no bound | 136.3 mW | r3, sign-off |
-| DRC, LVS, antennas, routing | clean | DRC (density not checked), LVS, antennas and routing clean | r3, sign-off |
-| Mutants caught | 85% of all, 70% in control | 28 of 30 and 16 of 20 | bench on e702ebb |
-| Coverage, lines and branches | at least 90% | 99.3% and 98.1% | bench on e702ebb |
-| Sky130 reference | no unmapped cells, same bench | 65,663 cells, all function and logic checks pass | reference sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical and record fail, 27 checks pass | r3, sign-off |
+| Port registers near the mean clock arrival | sign-off bound | met (clocks check) | r4, sign-off |
+| Static IR drop | at most 3% per rail | met (ir check) | r4, sign-off |
+| Power, workload run | no bound | 140.4 mW | r4, sign-off |
+| Slew, capacitance and fanout | within the kit's and the SRAM's limits | slew over 1 ns on 99 pins, 60 SRAM data outputs above 64 fF, fanout met | r4, sign-off |
+| DRC, LVS, antennas, routing | clean | DRC clean (density not checked), LVS one short, antennas and routing clean | r4, sign-off |
+| Mutants caught | 85% of all, 70% in control | 28 of 30 and 16 of 20 | r4, sign-off |
+| Coverage, lines and branches | at least 90% | 99.3% and 98.1% | r4, sign-off |
+| Sky130 reference | no unmapped cells, same bench | 65,663 cells, all function and logic checks pass | r4, reference sign-off |
+| Log comparison, reference against IHP netlist | beat for beat | 48 of 48 runs equal, 268,348 beats | r4, `make compare-logs` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and electrical open, LVS failed, 26 checks pass | r4, sign-off |
 
 
 ## Status
 
-Closed: the specification, the interface specification, the review table, both Murphi protocol models (`make model`), the full RTL at 4 DTT entries and its testbench, and the flow from synthesis through clock tree, routing, GDS and the hand-off views.
+Closed: the specification, the interface specification, the review table, both Murphi protocol models (`make model`), the full RTL at 4 DTT entries and its testbench, and the flow from synthesis through clock tree, routing, the ECO stage, GDS and the hand-off views.
 The RTL is frozen at commit e702ebb, and from then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 The outline was fixed at freeze (`flow/config.mk`), and coverage runs in CI.
 
-Run r3 took the frozen RTL to a routed GDS, and `signoff run signoff/cerium_xbar.toml` ran on it whole, in both modes at the slow, typical and fast corners (`runs/13_signoff_r3.rst`).
-The sky130 reference passed `signoff run signoff/cerium_xbar_sky130.toml --only function,logic`.
-The project's own checks on r3: the floorplan and scan check, the scan shift through all 16 chains, the four-state run and the clock report pass.
-Utilization after routing (60.4%) is above the specification's expected 57%, and the beat-for-beat log comparison of the sky130 reference and the IHP final netlist differs in 4 of 48 gate-level runs.
-
-The committed flow runs an ECO stage on the routed database before the finish stage, which r3 did not.
-Run r3e applied it to a copy of r3 and cut the worst setup slack to -0.464 ns and hold to -0.006 ns in `signoff run --only timing` (`runs/14_eco_r3e.rst`); the whole sign-off run was not repeated on it.
+Run r4 is one `make signoff` from a clean checkout: the flow to GDS with the ECO stage, `signoff run signoff/cerium_xbar.toml --record` in both modes at the slow, typical and fast corners, the sky130 reference's `--only function,logic` run, and the project's own checks.
+The sky130 reference passed `--only function,logic`.
+The project's own checks on r4: the floorplan and scan check, the scan shift through all 16 chains, the four-state run, the clock report and the log comparison of the two netlists pass.
+Utilization after routing (61.3%) is above the specification's expected 57%.
+Hold is met at every corner, and no clock net is above the fanout limit.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup and hold at the slow and fast corners (r3: -2.976 ns and -0.198 ns; r3e after the ECO: -0.464 ns and -0.006 ns).
-- Slew, capacitance and fanout: one long net and the head registers of a front end in r3, the SRAM data inputs behind hold buffers in r3e, and seven clock buffers at the roots of gated clock trees with up to 32 sinks.
-- Utilization after routing, 60.4% against the expected 57%.
-- The log comparison of the two netlists: 68 differences, only in the random runs from two of the random starts; the cause was not found.
-- The record check: `runs/signoff.csv` has no row yet, because the first whole run was made without `--record`.
-- Work left: one `make signoff` from a clean checkout through the ECO stage, the clock fanout at the gated tree roots, the SRAM input slews, and the cause of the log differences.
-
+- Setup at the slow corner: -0.264 ns on 65 endpoints, worst on an input path of master port 0 through two hold delay cells.
+- Slew and capacitance: nets of front end 2 in the SRAM channel of lane 2, whose wires leave the channel around the west end of the SRAM row, and SRAM data outputs above 64 fF.
+- LVS: one short between two nets of the east core, whose cause was not found.
+- Utilization after routing, 61.3% against the expected 57%.
+- Work left: room for the SRAM pin nets at the east mouth of each SRAM channel, the input paths behind hold buffers, and the LVS short.
 
 ## Build and test
 
