@@ -62,6 +62,8 @@ r4     place         -0.131    -2.7      --       --        --           55.1%
 r4     cts           -0.057    -0.1      met      --        --           60.5%
 r4     global route  -0.364    -27.6     met      0         --           61.2%
 r4     eco           -0.264    -4.1      met      0         0            61.3%
+r5     cts           -0.230    -0.6      met      --        --           60.4%
+r5     global route  -0.768    -88.1     met      0         --           61.1%
 =====  ============  ========  ========  =======  ========  ===========  ======
 
 Run r2 used a channel of 80 um between the SRAMs of a lane and stopped at
@@ -76,6 +78,8 @@ Run r3f repeats the ECO stage on the routed database of r3 with the
 corner wire capacitance of record 15, and its row gives
 ``signoff run --only timing``. Run r4 is ``make signoff`` from a clean
 checkout (record 16), and its eco row gives the whole sign-off run.
+Run r5 widens the SRAM channel to 120 um and stopped after detailed
+routing (record 17).
 
 Synthesis runs
 --------------
@@ -116,6 +120,7 @@ Record                                Decision
 ``14_eco_r3e.rst``                    the ECO stage on the routed database of r3
 ``15_eco_parasitics_r3f.rst``         corner wire capacitance and estimates for the ECO's new nets
 ``16_signoff_r4.rst``                 make signoff from a clean checkout, the sign-off run and own checks
+``17_channel_r5.rst``                 a 120 um SRAM channel removes the channel detours, to detailed route
 ====================================  ============================================================
 
 ``p08_placement_density.png`` is the placement density of p08 after
