@@ -18,6 +18,7 @@ include flow/config.mk
 -include model/model.mk
 include scripts/compare.mk
 include scripts/checks.mk
+include flow/views.mk
 
 OPENROAD    = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 export TOP KIT RTL_FILES SDC_FILES BUILD THREADS
@@ -127,13 +128,6 @@ $(BUILD)/final.odb: $(BUILD)/stamps/finish.sha
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 	$(call run,klayout -zz -r flow/stream.py,stream)
 
-# Block timing views, one session for each corner
-$(BUILD)/final_slow.lib: LIBS = $(SLOW_LIBS) $(SLOW_MACRO_LIBS)
-$(BUILD)/final_typ.lib:  LIBS = $(TYP_LIBS) $(TYP_MACRO_LIBS)
-$(BUILD)/final_fast.lib: LIBS = $(FAST_LIBS) $(FAST_MACRO_LIBS)
-$(BUILD)/final_%.lib: $(BUILD)/final.odb $(FAST_MACRO_LIBS) $(TYP_MACRO_LIBS) flow/open.tcl flow/timing_model.tcl
-	CORNER=$* LIBS="$(LIBS)" $(call run,$(OPENROAD) flow/timing_model.tcl,timing_model_$*)
-
 # One stage again on the database that the last one saved, by hand
 stage-%:
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -156,7 +150,6 @@ route:        $(BUILD)/route.odb
 eco:          $(BUILD)/eco.odb
 finish:       $(BUILD)/final.odb
 gds:          $(BUILD)/final.gds
-views:        $(BUILD)/final.gds $(foreach corner,slow typ fast,$(BUILD)/final_$(corner).lib)
 
 synth-sky130:
 	$(MAKE) synth netlist-def DESIGN=cerium_xbar_sky130 DESIGN_JSON=designs/cerium_xbar_sky130.json \
