@@ -40,25 +40,25 @@ export FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
 inputs_synth        = $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl
 settings_synth      = KIT TOP SYNTH_LIBS MACRO_LIBS DONT_USE_CELLS CLOCK_PERIOD_PS \
                       ABC_DRIVER ABC_LOAD_FF TIE_HIGH TIE_LOW PASS_BUFFER
-inputs_floorplan    = $(BUILD)/synth.v $(SLOW_MACRO_LIBS) $(SDC_FILES) $(PIN_ORDER) flow/open.tcl flow/floorplan.tcl
+inputs_floorplan    = $(BUILD)/synth.v $(SLOW_MACRO_LIBS) $(SDC_FILES) $(PIN_ORDER) flow/open.tcl flow/pin_cells.tcl flow/floorplan.tcl
 settings_floorplan  = CORE_WIDTH CORE_HEIGHT DIE_MARGIN MACRO_WEST_GAP MACRO_CHANNEL \
                       MACRO_BACK_GAP MACRO_HALO_X MACRO_HALO_Y SCAN_CHAINS ROUTING_LAYERS SLOW_LIBS
-inputs_pdn          = $(BUILD)/floorplan.odb flow/open.tcl flow/pdn.tcl
+inputs_pdn          = $(BUILD)/floorplan.odb flow/open.tcl flow/pin_cells.tcl flow/pdn.tcl
 settings_pdn        =
-inputs_global_place = $(BUILD)/pdn.odb $(SDC_FILES) flow/open.tcl flow/global_place.tcl flow/scan_chains.tcl
+inputs_global_place = $(BUILD)/pdn.odb $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/global_place.tcl flow/preplace.tcl flow/scan_chains.tcl
 settings_global_place = PLACE_DENSITY TIMING_DRIVEN
-inputs_place        = $(BUILD)/global_place.odb $(SDC_FILES) flow/open.tcl flow/place.tcl
+inputs_place        = $(BUILD)/global_place.odb $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/place.tcl
 settings_place      = REPEATER_DONT_USE
-inputs_cts          = $(BUILD)/place.odb $(FAST_MACRO_LIBS) $(SDC_FILES) flow/open.tcl flow/cts.tcl
+inputs_cts          = $(BUILD)/place.odb $(FAST_MACRO_LIBS) $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/cts.tcl
 settings_cts        = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                       CTS_BUF_DISTANCE CTS_WIRE_LAYER HOLD_MARGIN REPEATER_DONT_USE FAST_LIBS
-inputs_global_route = $(BUILD)/cts.odb $(SDC_FILES) flow/open.tcl flow/global_route.tcl
+inputs_global_route = $(BUILD)/cts.odb $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/global_route.tcl
 settings_global_route = HOLD_MARGIN REPEATER_DONT_USE ANTENNA_CELL
-inputs_route        = $(BUILD)/global_route.odb $(SDC_FILES) flow/open.tcl flow/route.tcl
+inputs_route        = $(BUILD)/global_route.odb $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/route.tcl
 settings_route      = FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
-inputs_eco          = $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILES) flow/open.tcl flow/eco.tcl
+inputs_eco          = $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/eco.tcl
 settings_eco        = HOLD_MARGIN REPEATER_DONT_USE FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
-inputs_finish       = $(BUILD)/eco.odb $(SDC_FILES) flow/open.tcl flow/finish.tcl
+inputs_finish       = $(BUILD)/eco.odb $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/finish.tcl
 settings_finish     = FILL_CELLS
 
 $(BUILD)/stamps/%.sha: FORCE

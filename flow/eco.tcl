@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
-open_checkpoint route both
+open_checkpoint route both $build/route.spef
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -34,9 +34,7 @@ global_route -start_incremental
 # after the fill is taken out, because repair stops on a net changed since
 # the last estimate (EST-0104).
 estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner [corner_spef $build/route.spef $corner]
-}
+read_corner_spef $build/route.spef both
 report_stage_timing eco_before
 
 # Electrical, setup and hold repair. Setup repair removes no buffers here:

@@ -3,29 +3,36 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
-open_checkpoint eco
-set_propagated_clock [all_clocks]
+read_slow_liberty
+read_db $build/eco.odb
+source $::env(KIT_DIR)/setRC.tcl
+set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------------
-# Database, netlist, DEF and constraints
+# Database, netlist and DEF
 # ----------------------------------------------------------------------------
 # Written before extraction, which drops the router's patches
 save_checkpoint final
 write_def $build/final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $build/final.v
-write_sdc -no_timestamp $build/final.sdc
 
 # ----------------------------------------------------------------------------
-# Parasitics and block views
+# Parasitics, constraints and block views
 # ----------------------------------------------------------------------------
+# The SDC is read after the SPEF, because it measures the mean clock arrival
+# when it is read
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
 write_spef $build/final.spef
 read_spef [corner_spef $build/final.spef slow]
+read_constraints
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $build/final.sdc
 
 write_abstract_lef -bloat_occupied_layers $build/final.lef
 
 report_stage_timing final
+report_ports final
 report_design_area
 
 # ----------------------------------------------------------------------------

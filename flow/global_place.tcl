@@ -7,6 +7,11 @@ open_checkpoint pdn
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ----------------------------------------------------------------------------
+# Port and SRAM pin cells
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] preplace.tcl]
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 set options [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
@@ -14,6 +19,15 @@ if {$::env(TIMING_DRIVEN)} {
     lappend options -timing_driven
 }
 global_placement {*}$options
+
+# The channels open again for repair and hold buffers, and the placed pin
+# cells may be resized and legalized from here on
+foreach blockage $::channel_blockages {
+    odb::dbBlockage_destroy $blockage
+}
+foreach inst $::preplaced {
+    $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -49,5 +49,6 @@ check_placement -verbose -report_file_name $build/reports/global_route.check_pla
 estimate_parasitics -global_routing
 check_constraints global_route
 report_stage_timing global_route
+report_ports global_route
 
 save_checkpoint global_route

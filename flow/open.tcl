@@ -4,6 +4,7 @@
 
 set_thread_count $::env(THREADS)
 set build $::env(BUILD)
+source [file join [file dirname [info script]] pin_cells.tcl]
 
 proc read_slow_liberty {} {
     foreach lib [concat $::env(SLOW_LIBS) $::env(SLOW_MACRO_LIBS)] {
@@ -78,18 +79,25 @@ proc instance_area {} {
     return [list $cells $macros]
 }
 
-# Port budgets count from the clock tree once it is built, so the SDC reads
-# the flag before it sets them
-proc open_checkpoint {name {corners slow}} {
+# Port budgets count from the mean clock arrival at the registers, which the
+# SDC measures when it is read. Once the tree is built the wires are loaded
+# first, extracted where a SPEF is given, so that the flow takes the same
+# reference register as sign-off. On bare pins it took one 0.09 ns early.
+proc open_checkpoint {name {corners slow} {spef ""}} {
     if {$corners eq "both"} {
         read_corner_liberty
     } else {
         read_slow_liberty
     }
     read_db $::build/$name.odb
-    set ::clock_tree_built [expr {$name ni {floorplan pdn global_place place}}]
-    read_constraints
     source $::env(KIT_DIR)/setRC.tcl
+    set ::clock_tree_built [expr {$name ni {floorplan pdn global_place place}}]
+    if {$spef ne ""} {
+        read_corner_spef $spef $corners
+    } elseif {$::clock_tree_built} {
+        estimate_parasitics -placement
+    }
+    read_constraints
 }
 
 proc save_checkpoint {name} {
@@ -165,6 +173,16 @@ proc corner_spef {spef corner} {
         utl::error FLW 30 "$spef has no capacitance unit line to scale"
     }
     return $copy
+}
+
+proc read_corner_spef {spef corners} {
+    if {$corners eq "both"} {
+        foreach corner {slow fast} {
+            read_spef -corner $corner [corner_spef $spef $corner]
+        }
+    } else {
+        read_spef [corner_spef $spef slow]
+    }
 }
 
 # ----------------------------------------------------------------------------

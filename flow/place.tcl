@@ -55,6 +55,7 @@ estimate_parasitics -placement
 check_constraints place
 
 report_stage_timing place
+report_ports place
 
 # ----------------------------------------------------------------------------
 # Picture
