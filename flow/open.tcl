@@ -139,10 +139,41 @@ proc repair_setup_and_hold {} {
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
+# Via cuts of different nets are kept 0.23 um apart, one step over the kit's
+# 0.22 um, because the sign-off LVS extraction merges Via1 to Via4 cuts at
+# exactly 0.22 um into one contact and so joins their nets. Cuts of one net
+# keep the kit's rules, the array rule restated because the router drops it
+# once a rule for one net exists.
+proc separate_cuts {} {
+    foreach name {Via1 Via2 Via3 Via4} {
+        set layer [[ord::get_db_tech] findLayer $name]
+        set added 0
+        foreach rule [$layer getV54SpacingRules] {
+            if {[$rule getCutSameNet]} {
+                set added 1
+            }
+        }
+        if {$added} {
+            continue
+        }
+        set other_nets [odb::dbTechLayerSpacingRule_create $layer]
+        $other_nets setSpacing [ord::microns_to_dbu 0.23]
+        set same_net [odb::dbTechLayerSpacingRule_create $layer]
+        $same_net setSpacing [ord::microns_to_dbu 0.22]
+        $same_net setCutSameNet 1
+        set same_net_array [odb::dbTechLayerSpacingRule_create $layer]
+        $same_net_array setSpacing [ord::microns_to_dbu 0.29]
+        $same_net_array setAdjacentCuts 3 [ord::microns_to_dbu 0.311] [ord::microns_to_dbu 0.29] 0
+        $same_net_array setCutSameNet 1
+    }
+}
+
 # Each antenna left on the routed wires gets a diode or a jumper and another
 # pass, three rounds at most. Fill cells carry only supply pins, so they go
 # in after the router. The kit's decap cells are left out.
 proc route_and_fill {stage} {
+    separate_cuts
+
     set options [list -output_drc $::build/reports/$stage.drc.rpt -verbose 1 \
                      -droute_end_iter $::env(ROUTE_ITERATIONS)]
     detailed_route {*}$options
