@@ -390,26 +390,51 @@ A delayed request that has no tag is withdrawn while no tag is available, so it 
 Each master has a 2-bit priority level (``PRIORITY``), and level 3 is the highest.
 Round-robin order runs from the master after the one granted last, in increasing index, modulo 4.
 
+A grant is released when its burst or delayed request has been read out toward the target, and the next decision is taken then.
+The master whose grant is released requests again when, at that decision, it requests at the same target with its next posted burst or delayed request.
+A master's consecutive grants at a target are counted from its first grant there after a grant to another master, whether or not other masters were requesting, and the count stops at 15.
+
 At each decision the arbiter applies these rules in order:
 
-1. When the fairness timer of one or more requesting masters has expired, one of them is granted, in round-robin order.
-2. Otherwise the highest requesting level is served.
+1. Cap. When the master granted last has had ``BURST_CAP`` consecutive grants and another master requests, the master granted last is left out of the decision.
+2. Fairness. When the fairness timer of one or more requesting masters has expired, one of them is granted, in round-robin order.
+3. Repeat. When the master whose grant is released requests again and no requesting master has a higher level, that master is granted again.
+4. Rounds. Otherwise the highest requesting level is served.
    A round of a level grants each master of that level that requests at the start of the round once, in round-robin order, and ends with one slot for the levels below.
    That slot is given by the same rules to the highest lower level that requests, and it is skipped when none does.
-3. A master that has had ``BURST_CAP`` consecutive grants at this target while another master was requesting there is passed over for one decision when another master requests.
-   A cap of 0 disables this rule.
-4. With no request, the arbiter parks on the master granted last.
+   Every grant to a master, whichever rule gives it, uses the pending slot of each level above that master's level.
+5. Parking. With no request, the arbiter parks on the master granted last.
    It holds no grant while parked, and the parked master is granted at the next decision when it requests alone.
 
-Under rules 1 and 2 a master never receives two consecutive grants at a target while another master that may be granted there is requesting.
-Rule 3 therefore never changes a decision, and ``BURST_CAP`` is kept as the reference arbiter defines it.
+A ``BURST_CAP`` of 0 disables rules 1 and 3.
+A ``BURST_CAP`` of 1 leaves rule 3 no effect, because the master granted last is then always left out while another master requests.
+A repeat never passes over a waiting master of a higher level, so a higher level is not held back by a lower level's stream.
+While ``BURST_CAP`` is not 0, a waiting master of the same or a lower level sees at most ``BURST_CAP`` consecutive grants of any one other master, or fewer when its own timer expires.
+Rule 3 applies only at the release of a grant, so a master that requests again only after the arbiter has parked is not repeated.
 The uncontended latency of section 1.2 includes the decision for a parked master.
+
+The outcome when master M's grant is released, M requests again, and another master W requests at the same target is given below.
+The first row that applies gives the next grant.
+
+============================================================  ==================================================
+Case at the release of M's grant                              Next grant
+============================================================  ==================================================
+M has had ``BURST_CAP`` (not 0) consecutive grants            not M (rules 2 and 4 among the others)
+W's fairness timer has expired                                W, or another expired master in round-robin order
+``BURST_CAP`` is 0                                            by rule 4
+W, or another requesting master, has a higher level than M    by rule 4, which serves the higher level
+none of the above                                             M (repeat)
+============================================================  ==================================================
+
+For example, take two masters at one level that both stream posted bursts to one target and never expire, with M granted once before W requests.
+The grants run M W M W for a ``BURST_CAP`` of 0 or 1, and M M M M W W W W M M M M for a ``BURST_CAP`` of 4.
+With M at level 0, W at level 3 and a ``BURST_CAP`` of 4 they run M W W W W M W W W W, and with the levels exchanged M M M M W M M M M W.
 
 A master's fairness timer at a target counts the backplane cycles in which its request there waits.
 It expires when it reaches that master's ``FAIRNESS`` limit, and it restarts when the master is granted there.
-An expired master is granted at the next decision, which is taken when the current burst or delayed request has been read out toward the target.
+An expired master is granted at the next decision, so an expired timer ends another master's repeat sequence at the end of the current burst or delayed request.
+For example, 16-beat bursts that stream without pause take 16 backplane cycles each, so a waiting master with a ``FAIRNESS`` limit of 40 ends each sequence after the streaming master's third burst, with a ``BURST_CAP`` of 4.
 The order among requests that these rules leave open is free.
-
 
 5. Timeouts and errors
 ======================

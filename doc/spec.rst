@@ -185,14 +185,22 @@ A master holds at most one grant at a time.
 3.4 Arbitration
 ---------------
 
-Each retry arbiter follows the arbiter of the MPC8313E reference manual, arbiter and bus monitor chapter, section 2.2.
-It has four priority levels with round robin inside a level, one slot in each round reserved for the levels below, a cap on consecutive bursts from one master and parking on the last master.
+Each retry arbiter follows the arbiter of *MPC8313E Bus Arbitration and Monitoring*, section 2.2.
+It has four priority levels with round robin inside a level, one slot in each round reserved for the levels below, repeat grants up to a cap on consecutive bursts from one master, and parking on the last master.
 A fairness timer for each master forces that master's grant at the next burst boundary when it expires, and expired timers are served in round-robin order.
+
+The repeat grant follows the reference's repeat request mode (section 2.2, item 3) and its repeat count (section 3.1).
+A master whose grant is released and that requests again at the same target is granted again ahead of the round, until it has had ``BURST_CAP`` consecutive grants there.
+In the reference a repeating master passes every other request until its count runs out.
+Here a repeat gives way to a waiting master of a higher level and to an expired fairness timer, because a stream at a low level must not hold back a higher level, and the fairness limit must bound every wait.
+A cap of 0 turns repeats off, and the count of consecutive grants includes grants made while no other master requested, so a master that has streamed alone gives way at the first decision at which another master requests.
+
 Requests and arbiter state are registered, and the grant is registered one core cycle later (registered requests to registered grant in one cycle).
+The repeat decision is formed from the same registered requests, grant, release and levels as the rounds, and it selects the last master ahead of the round-robin pick, which adds one multiplexer level to that path.
 The grant register is cleared when the transaction is released, and the round-robin pointer stays on the last master, which is how the arbiter parks.
-With the reserved slot and round robin, no master receives two consecutive grants while another eligible master requests, so the burst cap never acts.
-It is built as the reference defines it.
-The exact rules are given in the interface specification, section 4.8.
+Forced and repeat grants leave the rounds where they were, but every grant uses the pending slot of the levels above the granted master's level.
+Without that, a master of a lower level given a grant by the cap or by its timer would take the slot as well, and get two grants in a row while a higher level waited.
+The exact rules and the outcome where requests meet are given in the interface specification, section 4.8.
 
 3.5 Timeout monitors
 --------------------

@@ -46,6 +46,9 @@ module cx_retry_arbiter #(
   logic [3:0]      expired;
   logic [3:0]      expired_candidates;
   logic            forced;
+  logic [3:0]      higher_active;
+  logic            repeated;
+  logic            round_decision;
 
   logic [3:0][3:0] round_mask;
   logic [3:0]      slot_pending;
@@ -62,7 +65,6 @@ module cx_retry_arbiter #(
   logic [3:0]      pool;
   logic [3:0]      winner;
   logic [1:0]      winner_index;
-  logic            others_requesting;
 
   // Requests that may take part. A delayed request needs a tag held by its
   // entry, or one available to its master by the registered level that its
@@ -81,7 +83,7 @@ module cx_retry_arbiter #(
   assign eligible = request & (~request_delayed | ~error_owed & (tag_held | tag_grantable));
   assign decide   = ~|grant | |(grant & release_grant);
 
-  // Burst cap
+  // Burst cap on consecutive grants
   always_comb begin
     last_onehot              = '0;
     last_onehot[last_master] = 1'b1;
@@ -113,9 +115,17 @@ module cx_retry_arbiter #(
 
   always_comb begin
     for (int level = 0; level < 4; level++) begin
-      lower_active[level] = |(level_active & 4'((1 << level) - 1));
+      lower_active[level]  = |(level_active & 4'((1 << level) - 1));
+      higher_active[level] = |(level_active & ~4'((2 << level) - 1));
     end
   end
+
+  // Repeat request. The master whose grant is released now and that
+  // requests here again is granted again, unless the cap is 0, it has
+  // reached the cap, a timer has expired or a higher level requests.
+  assign repeated       = |(grant & release_grant & candidates) & burst_cap != 4'd0 & ~forced
+                        & ~higher_active[priority_level[last_master]];
+  assign round_decision = ~forced & ~repeated;
 
   always_comb begin
     searching  = 1'b1;
@@ -132,7 +142,7 @@ module cx_retry_arbiter #(
   end
 
   // One pick from the last master onwards
-  assign pool = forced ? expired_candidates : round_pool;
+  assign pool = forced ? expired_candidates : repeated ? last_onehot : round_pool;
 
   cx_round_robin u_pick (
     .request (pool),
@@ -140,8 +150,6 @@ module cx_retry_arbiter #(
     .grant   (winner),
     .winner  (winner_index)
   );
-
-  assign others_requesting = |(eligible & ~winner);
 
   // Grant
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,7 +172,9 @@ module cx_retry_arbiter #(
     end
   end
 
-  // Last master, consecutive grants and rounds
+  // Last master, consecutive grants and rounds. Only a round decision starts
+  // a round, and every grant to a lower level uses the slot of the levels
+  // above it, so that a capped or forced grant is not followed by the slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_master  <= 2'd3;
@@ -175,18 +185,16 @@ module cx_retry_arbiter #(
       last_master <= winner_index;
 
       if (winner_index != last_master) begin
-        cap_count <= {3'd0, others_requesting};
-      end else if (!others_requesting) begin
-        cap_count <= 4'd0;
+        cap_count <= 4'd1;
       end else if (cap_count != 4'hF) begin
         cap_count <= cap_count + 4'd1;
       end
 
       for (int level = 0; level < 4; level++) begin
-        if (pass[level] && !forced) begin
+        if (2'(level) > priority_level[winner_index]) begin
           slot_pending[level] <= 1'b0;
         end
-        if (serve[level] && !in_round[level] && !forced) begin
+        if (serve[level] && !in_round[level] && round_decision) begin
           round_mask[level]   <= level_candidates[level] & ~winner;
           slot_pending[level] <= level != 0;
         end else begin

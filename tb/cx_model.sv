@@ -52,6 +52,153 @@ package cx_model_pkg;
     endfunction
   endclass
 
+  // ==========================================================================
+  // Arbitration decisions at one target
+  // ==========================================================================
+
+  class cx_arbiter_model;
+    int       burst_cap;
+    int       level[4];
+    int       last;
+    int       run;
+    bit [3:0] round[4];
+    bit       slot[4];
+
+    function new();
+      burst_cap = 4;
+      last      = 3;
+      run       = 0;
+      for (int i = 0; i < 4; i++) begin
+        level[i] = 0;
+        round[i] = '0;
+        slot[i]  = 1'b0;
+      end
+    endfunction
+
+    // Nearest requester after the last master
+    function int next_after(bit [3:0] pool);
+      for (int step = 1; step <= 4; step++) begin
+        if (pool[(last + step) % 4]) begin
+          return (last + step) % 4;
+        end
+      end
+      return -1;
+    endfunction
+
+    function bit [3:0] at_level(bit [3:0] requesting, int value);
+      bit [3:0] found;
+      found = '0;
+      for (int m = 0; m < 4; m++) begin
+        found[m] = requesting[m] && level[m] == value;
+      end
+      return found;
+    endfunction
+
+    // One decision. released is set when it follows the release of the last
+    // master's grant, and clear when the arbiter was parked.
+    function int decide(bit [3:0] requesting, bit [3:0] expired, bit released);
+      bit [3:0] others;
+      bit [3:0] pool;
+      bit       higher;
+      int       winner;
+      int       top;
+
+      if (requesting == '0) begin
+        return -1;
+      end
+      others = requesting & ~(4'b0001 << last);
+
+      // Cap
+      if (burst_cap != 0 && run >= burst_cap && others != '0) begin
+        requesting = others;
+      end
+
+      // Fairness
+      if ((requesting & expired) != '0) begin
+        return grant(next_after(requesting & expired));
+      end
+
+      // Repeat
+      higher = 1'b0;
+      for (int m = 0; m < 4; m++) begin
+        higher |= requesting[m] && level[m] > level[last];
+      end
+      if (released && requesting[last] && burst_cap != 0 && !higher) begin
+        return grant(last);
+      end
+
+      // Rounds from the highest level, each ending with one slot for the levels below
+      top = -1;
+      for (int l = 3; l >= 0; l--) begin
+        bit [3:0] members;
+        bit       lower;
+        members = at_level(requesting, l);
+        if (members == '0) begin
+          continue;
+        end
+        lower = 1'b0;
+        for (int k = 0; k < l; k++) begin
+          lower |= at_level(requesting, k) != '0;
+        end
+        if ((round[l] & members) == '0 && slot[l] && lower) begin
+          continue;
+        end
+        top = l;
+        break;
+      end
+      pool = at_level(requesting, top);
+      if ((round[top] & pool) != '0) begin
+        winner = next_after(round[top] & pool);
+      end else begin
+        winner     = next_after(pool);
+        round[top] = pool;
+        slot[top]  = top != 0;
+      end
+      return grant(winner);
+    endfunction
+
+    // A granted master leaves every round, and a grant to a lower level
+    // uses the slot of every level above it
+    function int grant(int winner);
+      for (int l = 0; l < 4; l++) begin
+        round[l][winner] = 1'b0;
+        if (l > level[winner]) begin
+          slot[l] = 1'b0;
+        end
+      end
+      run  = winner == last ? run + 1 : 1;
+      last = winner;
+      return winner;
+    endfunction
+
+    // Grant order of posted streams. Every master named in bursts queues that
+    // many bursts, and each requests again at its own release while it has
+    // bursts left. Only the first master requests at the first decision.
+    function string stream_order(int bursts[4], int first);
+      int       left[4];
+      bit [3:0] requesting;
+      bit       released;
+      int       winner;
+      string    order;
+      left       = bursts;
+      requesting = 4'b0001 << first;
+      released   = 1'b0;
+      order      = "";
+      winner     = decide(requesting, '0, released);
+      while (winner >= 0) begin
+        order = {order, $sformatf("%0d", winner)};
+        left[winner]--;
+        requesting = '0;
+        for (int m = 0; m < 4; m++) begin
+          requesting[m] = left[m] > 0;
+        end
+        released = 1'b1;
+        winner   = decide(requesting, '0, released);
+      end
+      return order;
+    endfunction
+  endclass
+
   class cx_model;
 
     // Master side
@@ -81,6 +228,7 @@ package cx_model_pkg;
     logic [31:0] follow_addr[4];
     cx_delayed   bound[4][8];
     int          burst_order[4][$];
+    cx_arbiter_model arbiter[4];
 
     // Written data per master
     logic [63:0] image[4][logic [31:0]];
@@ -102,6 +250,7 @@ package cx_model_pkg;
         open_number[i] = 0;
         east_master[i] = -1;
         reset_close[i] = 1'b1;
+        arbiter[i]     = new();
       end
       allow_timeouts        = 1'b0;
       byte_enable_errors    = 0;

@@ -545,6 +545,16 @@ module cx_tb;
 
   task automatic set_master(int master, int level, int fairness);
     ahb_write(REG_MASTER_CONFIG + 12'(4 * master), {16'd0, 8'(fairness), 6'd0, 2'(level)});
+    for (int t = 0; t < 4; t++) begin
+      scoreboard.model.arbiter[t].level[master] = level;
+    end
+  endtask
+
+  task automatic set_burst_cap(int cap);
+    ahb_write(REG_BURST_CAP, 32'(cap));
+    for (int t = 0; t < 4; t++) begin
+      scoreboard.model.arbiter[t].burst_cap = cap;
+    end
   endtask
 
   // ==========================================================================
@@ -1419,9 +1429,13 @@ module cx_tb;
     end
     backplane_cycles(8 * LIMIT);
 
-    // Tag reservation and tag wait at every target: master 0 fills its entries, master 1 may take only two
-    // of the four tags left, because two stay free for masters 2 and 3. Every tag there has been freed
-    // after the reset, so the wait counts.
+    // Tag reservation and tag wait at every target: masters 0 and 1 take six tags, because two stay free for
+    // masters 2 and 3. Every tag there has been freed after the reset, so the wait counts. Repeat grants are
+    // off, so that the two masters alternate and only the last read of master 1 waits for a tag; with
+    // repeats, master 0 takes four tags, and the second waiting read of master 1 meets a freed tag within
+    // the tolerance of its own wait.
+    set_burst_cap(0);
+    config_taken();
     for (int t = 0; t < 4; t++) begin
       unanswered_reads(t, 'hB00, reads, distinct);
       backplane_cycles(LIMIT / 2);
@@ -1443,6 +1457,8 @@ module cx_tb;
       expect_error_from(0, t, 1);
       backplane_cycles(3 * LIMIT);
     end
+    set_burst_cap(4);
+    config_taken();
 
     // Retired tags at every target, with a longer limit so that a late answer falls well inside
     // the retirement period
@@ -2113,7 +2129,8 @@ module cx_tb;
     config_taken();
     expect_no_error();
 
-    // Priority levels
+    // Priority levels, without repeat grants
+    set_burst_cap(0);
     set_master(3, 3, 255);
     set_master(0, 0, 255);
     set_master(1, 0, 255);
@@ -2133,6 +2150,7 @@ module cx_tb;
       fail($sformatf("grants at target 0 ran %s, expected master 3 and the rotating level below to alternate",
                      grants));
     end
+    set_burst_cap(4);
 
     // Fairness expiries
     set_master(3, 3, 255);
@@ -2180,6 +2198,143 @@ module cx_tb;
         end
       end
     end
+    for (int m = 0; m < 4; m++) begin
+      set_master(m, 0, 64);
+    end
+    config_taken();
+    check_capture();
+  endtask
+
+  // ==========================================================================
+  // test=repeat
+  // ==========================================================================
+
+  // Longest run of one master ahead of the last grant of another
+  function automatic int longest_run(string grants, int master, int other);
+    int run;
+    int longest;
+    int last_other;
+    last_other = -1;
+    for (int i = 0; i < grants.len(); i++) begin
+      if (grants.substr(i, i) == $sformatf("%0d", other)) begin
+        last_other = i;
+      end
+    end
+    run     = 0;
+    longest = 0;
+    for (int i = 0; i < last_other; i++) begin
+      run     = grants.substr(i, i) == $sformatf("%0d", master) ? run + 1 : 0;
+      longest = run > longest ? run : longest;
+    end
+    return longest;
+  endfunction
+
+  // One master streams bursts to a held target, and a second master queues
+  // behind its first grant. The grant order must be the model's, and the
+  // streamer's runs must stay within the cap while the other waits.
+  task automatic stream_against(int target, int streamer, int waiter, int stream_bursts, int wait_bursts,
+                                int offset, int longest);
+    int    bursts[4];
+    int    from;
+    int    seen;
+    string grants;
+    string expected;
+
+    from = scoreboard.model.burst_order[target].size();
+    target_plan[target].ready_hold = 1'b1;
+    queue_bursts(streamer, target, offset, stream_bursts, 4);
+    backplane_cycles(8);
+    queue_bursts(waiter, target, offset, wait_bursts, 4);
+    backplane_cycles(24);
+    target_plan[target].ready_hold = 1'b0;
+    drain();
+
+    bursts           = '{default: 0};
+    bursts[streamer] = stream_bursts;
+    bursts[waiter]   = wait_bursts;
+    expected = scoreboard.model.arbiter[target].stream_order(bursts, streamer);
+    grants   = grant_text(target, from);
+    seen     = longest_run(grants, streamer, waiter);
+    $display("REPEAT target %0d cap %0d levels %0d/%0d grants %s, longest run %0d", target,
+             scoreboard.model.arbiter[target].burst_cap, scoreboard.model.arbiter[target].level[streamer],
+             scoreboard.model.arbiter[target].level[waiter], grants, seen);
+    if (grants != expected) begin
+      fail($sformatf("grants at target %0d ran %s, expected %s", target, grants, expected));
+    end
+    if (seen != longest) begin
+      fail($sformatf("master %0d had %0d consecutive grants at target %0d while master %0d waited, expected %0d",
+                     streamer, seen, target, waiter, longest));
+    end
+  endtask
+
+  localparam int WAITER_LIMIT = 40;
+
+  task automatic test_repeat();
+    int    from;
+    int    first;
+    int    count;
+    string grants;
+    string runs;
+
+    for (int m = 0; m < 4; m++) begin
+      set_master(m, 0, 255);
+    end
+
+    // Caps 0, 1 and 4, each at its own target from reset
+    set_burst_cap(0);
+    config_taken();
+    stream_against(0, 0, 1, 8, 4, 'h000, 1);
+    set_burst_cap(1);
+    config_taken();
+    stream_against(1, 1, 2, 8, 4, 'h000, 1);
+    set_burst_cap(4);
+    config_taken();
+    stream_against(2, 2, 3, 10, 6, 'h000, 4);
+
+    // A higher level waiting ends a lower level's repeats at once, while the
+    // higher level repeats up to the cap and then gives the lower its slot
+    set_master(1, 0, 255);
+    set_master(0, 3, 255);
+    config_taken();
+    stream_against(1, 1, 0, 6, 6, 'h400, 1);
+    stream_against(1, 0, 1, 6, 3, 'h800, 4);
+    set_master(0, 0, 255);
+    set_master(1, 0, 255);
+
+    // Fairness expiry inside a repeat sequence. Bursts of 16 beats take 16
+    // backplane cycles, so the waiting master expires inside the streamer's
+    // third burst and takes the decision after it.
+    set_master(0, 0, WAITER_LIMIT);
+    config_taken();
+    from = scoreboard.model.burst_order[3].size();
+    queue_bursts(3, 3, 'h000, 10, 16);
+    backplane_cycles(8);
+    queue_bursts(0, 3, 'h000, 8, 16);
+    drain();
+    grants = grant_text(3, from);
+    runs   = "";
+    first  = 0;
+    for (int i = 1; i <= grants.len(); i++) begin
+      if (i == grants.len() || grants[i] != grants[first]) begin
+        runs  = {runs, $sformatf("%0d", i - first)};
+        first = i;
+      end
+    end
+    $display("REPEAT target 3 cap 4 fairness %0d grants %s, runs %s", WAITER_LIMIT, grants, runs);
+    count = 0;
+    for (int r = 1; r + 1 < runs.len(); r++) begin
+      if (runs.substr(r, r) != ((grants[0] == "3") == (r % 2 == 0) ? "3" : "4")) begin
+        fail($sformatf("grants at target 3 ran %s, expected inner runs of 3 for master 3 and 4 for master 0",
+                       grants));
+        count = -1;
+        break;
+      end
+      count++;
+    end
+    if (count >= 0 && count < 3) begin
+      fail($sformatf("grants at target 3 ran %s, too few runs to check", grants));
+    end
+
     for (int m = 0; m < 4; m++) begin
       set_master(m, 0, 64);
     end
@@ -2708,7 +2863,14 @@ module cx_tb;
       "ahb":      test_ahb();
       "timeout":  test_timeout();
       "retry":    test_retry();
-      "ordering": test_ordering();
+      "repeat":   test_repeat();
+
+      // The bench is held to twelve runs, so the repeat grants run from
+      // reset ahead of the ordering test, in the same run
+      "ordering": begin
+        test_repeat();
+        test_ordering();
+      end
       "reset_core":   test_reset_core();
       "reset_fabric": test_reset_fabric();
       "phase":    test_phase();
