@@ -20,11 +20,9 @@ if {$::env(TIMING_DRIVEN)} {
 }
 global_placement {*}$options
 
-# The channels open again for repair and hold buffers, and the placed pin
-# cells may be resized and legalized from here on
-foreach blockage $::channel_blockages {
-    odb::dbBlockage_destroy $blockage
-}
+# The placed pin cells may be resized and legalized from here on. The SRAM
+# channels stay open to other logic: kept for the pin cells alone, they
+# added 1.0 m of wire and global routing overflowed west of the macros.
 foreach inst $::preplaced {
     $inst setPlacementStatus PLACED
 }

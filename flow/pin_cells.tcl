@@ -132,7 +132,7 @@ proc report_ports {stage} {
         lassign $cells edge pin_x pin_y registers gates
         foreach register $registers {
             lassign [center [$register getBBox]] x y
-            lappend distances [list [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}] $name [$register getName]]
+            lappend distances [list [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}] $name [$register getName] $edge]
         }
         foreach gate $gates {
             set master [$gate getMaster]
@@ -147,9 +147,12 @@ proc report_ports {stage} {
     set report [open $::build/reports/$stage.ports.txt w]
     puts $report "Port registers, $stage"
     puts $report [format "%-30s %s" "ports with a register" [llength $distances]]
-    foreach entry [lrange $distances 0 4] {
-        lassign $entry distance name register
-        puts $report [format "%-30s %8.1f um  %s" $name $distance $register]
+    foreach side {west east north south} {
+        set index [lsearch -exact -index 3 $distances $side]
+        if {$index >= 0} {
+            lassign [lindex $distances $index] distance name register
+            puts $report [format "%-30s %8.1f um  %s" "longest $side: $name" $distance $register]
+        }
     }
     puts $report [format "%-30s %d cells, %.0f um2" "hold cells on port paths" $hold_cells $hold_area]
     foreach {group pattern} {west mst* east tgt* north ahb_*} {

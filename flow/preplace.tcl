@@ -199,31 +199,3 @@ if {[llength $unanchored]} {
     utl::info FLW 43 "left to the placer: [lrange [lsort $unanchored] 0 19]"
 }
 set ::preplaced [dict keys $anchors]
-
-# ----------------------------------------------------------------------------
-# Channel keep-out
-# ----------------------------------------------------------------------------
-# During global placement the channel between a lane's macros holds only the
-# cells placed above, so the lane's other logic stays east of the macros.
-set ::channel_blockages {}
-set srams {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(SRAM)} {
-        lappend srams $inst
-    }
-}
-foreach top $srams {
-    if {[$top getOrient] ne "R0"} {
-        continue
-    }
-    set top_box [$top getBBox]
-    foreach bottom $srams {
-        set box [$bottom getBBox]
-        if {[$bottom getOrient] eq "MX" && [$box xMin] == [$top_box xMin] &&
-            [$box yMax] < [$top_box yMin] && [$top_box yMin] - [$box yMax] < 200 * $dbu} {
-            lappend ::channel_blockages [odb::dbBlockage_create $block \
-                [$box xMin] [$box yMax] [$box xMax] [$top_box yMin]]
-        }
-    }
-}
-utl::info FLW 44 "[llength $::channel_blockages] SRAM channels kept for their pin cells"
