@@ -182,14 +182,14 @@ ci:
 # Every level from a clean checkout to GDS, the sign-off command on both, and
 # the project's own checks. Each step runs whatever failed before it, and
 # the target fails at the end if any did.
-SIGNOFF_STEPS = signoff-block signoff-reference check-floorplan scan-sim xcheck \
+SIGNOFF_STEPS = signoff-block signoff-reference check-floorplan check-views scan-sim xcheck \
                 clock-report utilization compare-logs
 
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) $$step ODB=$(BUILD)/final.odb NETLIST=$(BUILD)/final.v CLOCK_DB=$(BUILD)/final.odb \
-	        || failed="$$failed $$step"; \
+	    $(MAKE) $$step ODB=$(BUILD)/final.odb NETLIST=$(BUILD)/final.v SCAN_NETLIST=$(BUILD)/final.v \
+	        CLOCK_DB=$(BUILD)/final.odb || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff steps failed:$$failed"; exit 1; fi
 

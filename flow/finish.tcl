@@ -29,8 +29,6 @@ read_constraints
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $build/final.sdc
 
-write_abstract_lef -bloat_occupied_layers $build/final.lef
-
 report_stage_timing final
 report_ports final
 report_design_area

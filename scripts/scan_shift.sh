@@ -6,7 +6,8 @@
 set -u -o pipefail
 
 label="SCAN SHIFT"
-odb=${ODB:?}
+netlist=${SCAN_NETLIST-}
+odb=${ODB-}
 report=${SCAN_REPORT-}
 work=${WORK:?}
 edit=${NETLIST_EDIT-}
@@ -17,14 +18,20 @@ scripts=$(cd "$(dirname "$0")" && pwd)
 models=$scripts/../tests/models
 source "$scripts/check_steps.sh"
 
-require "$odb" "$cell_liberty" $report $edit
+require ${netlist:-${odb:?no ODB and no SCAN_NETLIST}} "$cell_liberty" $report $edit
 
 # ----------------------------------------------------------------------------
 # Netlist and chains
 # ----------------------------------------------------------------------------
+# A hand-off netlist is simulated as it is, and otherwise one is written from
+# the database
 rm -f "$work/scan.v" "$work/chains.svh"
-step write_netlist 300 env ODB="$odb" SCAN_NETLIST="$work/scan.v" \
-    openroad -no_init -no_splash -exit -threads "$threads" "$scripts/write_scan_netlist.tcl"
+if [ -n "$netlist" ]; then
+    cp "$netlist" "$work/scan.v" || fail "cannot copy $netlist"
+else
+    step write_netlist 300 env ODB="$odb" SCAN_NETLIST="$work/scan.v" \
+        openroad -no_init -no_splash -exit -threads "$threads" "$scripts/write_scan_netlist.tcl"
+fi
 [ -n "$edit" ] && apply_edit "$work/scan.v" "$work/scan.v"
 
 step trace 120 python3 "$scripts/trace_scan_chains.py" "$work/scan.v" \
