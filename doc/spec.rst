@@ -417,6 +417,20 @@ utilization with scan flip-flops                                51.0%
 
 The netlist is 1.6 times the planning estimate's cell area, so the core is 1.34 times the planned 3.49 mm2.
 
+The planned 52% after placement and 57% after the clock tree were estimates.
+The figures measured by stage in run r4 (``make signoff`` from a clean checkout, RTL e702ebb) are given below with their cause.
+The project's utilization check holds the starting figure to 46% and the sides to 2:1, and reports the later stages against these figures, rounded, as the expected values.
+
+==============================  ========  ==============================================================
+Stage                           Measured  Cause of the step
+==============================  ========  ==============================================================
+floorplan, before scan          46.0%     synthesized cells and macros
+floorplan, with scan            51.0%     scan flip-flops (+5.0 points)
+placement                       55.1%     port buffers, electrical and setup repair (+4.1 points)
+clock tree                      60.5%     clock buffers, hold buffers and repair (+5.4 points)
+routed, after the ECO stage     61.3%     global-route repair, antenna cells, ECO repair (+0.8 points)
+==============================  ========  ==============================================================
+
 6.2 Lanes
 ---------
 
