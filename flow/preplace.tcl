@@ -9,13 +9,21 @@ set core  [$block getCoreArea]
 # ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
-# Each register that takes or drives a port is placed at its pin. Inputs
-# are followed through the link buffer's select logic.
+# Each register that takes or drives a port on the east and north edges is
+# placed at its pin. Inputs are followed through the link buffer's select
+# logic. The west port registers are left to the placer, which keeps most of
+# them in the port strip: held at their pins, with the SRAM input drivers in
+# the channels, they and their fanout across the macros overflowed global
+# routing on 28,328 edges west of x = 1,000 um.
+set port_edges {east north south}
 set anchors    {}
 set port_count 0
 set unanchored {}
 dict for {name cells} [port_cells $block 4 4] {
     lassign $cells edge pin_x pin_y registers
+    if {$edge ni $port_edges} {
+        continue
+    }
     if {![llength $registers]} {
         lappend unanchored $name
         continue
@@ -31,11 +39,10 @@ dict for {name cells} [port_cells $block 4 4] {
 # ----------------------------------------------------------------------------
 # SRAM pin cells
 # ----------------------------------------------------------------------------
-# Every driver of an SRAM input but the clock, tie cells included, and the
-# gate and register that take each data output, are placed at the pin in the
-# channel between the lane's two macros. A register that also takes a port
-# stays at the port, because the port budget is the tighter, and the
-# placer's repair buffers its SRAM input.
+# The gate and register that take each SRAM data output are placed at the
+# pin in the channel between the lane's two macros, so that the output sees
+# one short net. The drivers of the inputs are left to the placer, for the
+# same overflow as the west ports.
 set sram_count 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(SRAM)} {
@@ -50,12 +57,7 @@ foreach inst [$block getInsts] {
         }
         lassign [center [$iterm getBBox]] pin_x pin_y
         set cells {}
-        if {[$iterm isInputSignal]} {
-            set source [driver $net]
-            if {$source ne "NULL" && ![[$source getMaster] isBlock]} {
-                lappend cells $source
-            }
-        } else {
+        if {[$iterm isOutputSignal]} {
             foreach sink [$net getITerms] {
                 set gate [$sink getInst]
                 if {$gate eq $inst} {
