@@ -35,6 +35,10 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # Repair on routed wires
 # ----------------------------------------------------------------------------
+# Antenna repair and legalization leave nets marked for new parasitics, which
+# an estimate from the global routes does not clear, and repair then stopped
+# on EST-0104. An estimate from placement clears them first.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_setup_and_hold
 

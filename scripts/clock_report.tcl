@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_report.tcl : clock arrival at port registers and SRAMs
+# clock_report.tcl : clock arrival, tree cells and hold buffers by region
 # ============================================================================
 
 set_thread_count $::env(THREADS)
@@ -17,6 +17,11 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(SLOW_MACRO_LIBS)] {
     read_liberty $lib
 }
 read_db $::env(CLOCK_DB)
+
+# Test cases of tests/cases change the database here
+if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
+    source $::env(CLOCK_EDIT)
+}
 
 # The constraints take their port budgets from the built tree
 set clock_tree_built 1
@@ -52,6 +57,60 @@ foreach clock [all_clocks] {
             fault "$name: no clock tree, [get_full_name $source] drives $direct clock pins directly"
         }
     }
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan regions
+# ----------------------------------------------------------------------------
+# As the clock tree step finds them: each pair of SRAMs from the north is a
+# lane, which reaches halfway to the next pair and, at the outside, to the
+# core edge, and the back-end strip and the crossbar column are measured
+# from the east core edge.
+set dbu        [$block getDbUnitsPerMicron]
+set core       [$block getCoreArea]
+set back_end_x [expr {[$core xMax] / double($dbu) - $::env(CTS_BACK_END_WIDTH)}]
+set crossbar_x [expr {$back_end_x - $::env(CTS_CROSSBAR_WIDTH)}]
+
+set macro_rows {}
+foreach name [dict keys $macros] {
+    set box [[$block findInst $name] getBBox]
+    lappend macro_rows [list [expr {[$box yMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+if {![llength $macro_rows] || [llength $macro_rows] % 2} {
+    fault "[llength $macro_rows] SRAMs do not pair into lanes"
+}
+set macro_rows   [lsort -real -decreasing -index 0 $macro_rows]
+set lane_bottoms {}
+for {set index 1} {$index < [llength $macro_rows] - 1} {incr index 2} {
+    set lower [lindex $macro_rows $index 1]
+    set upper [lindex $macro_rows [expr {$index + 1}] 0]
+    lappend lane_bottoms [expr {($lower + $upper) / 2}]
+}
+lappend lane_bottoms [expr {[$core yMin] / double($dbu)}]
+set regions {}
+for {set lane 0} {$lane < [llength $lane_bottoms]} {incr lane} {
+    lappend regions lane$lane
+}
+lappend regions crossbar back_end
+
+proc region_of {inst} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    if {$x >= $::back_end_x} {
+        return back_end
+    }
+    if {$x >= $::crossbar_x} {
+        return crossbar
+    }
+    set lane 0
+    foreach bottom $::lane_bottoms {
+        if {$y >= $bottom} {
+            return lane$lane
+        }
+        incr lane
+    }
+    return lane[expr {$lane - 1}]
 }
 
 # ----------------------------------------------------------------------------
@@ -97,24 +156,33 @@ proc sram_pins {clock} {
     return $pins
 }
 
-# Clock, its ports, and whether it clocks the SRAMs
+# Clock, the ports of each edge, and whether it clocks the SRAMs and spans
+# the regions
 set interfaces {
-    clk_core    {mst* tgt*}  1
-    clk_fabric  {ahb_*}      0
+    clk_core    {west mst* east tgt*}  1
+    clk_fabric  {north ahb_*}          0
 }
 
 set groups {}
-foreach {name patterns clocks_sram} $interfaces {
+foreach {name edges core_clock} $interfaces {
     set clock     [get_clocks $name]
     set registers [dict filter [clock_pins $clock] script {instance pin} {
         expr {![dict exists $macros $instance]}
     }]
-    set ports     [port_registers $patterns]
-    dict set groups $name ports [dict filter $registers script {instance pin} {
-        dict exists $ports $instance
-    }]
-    if {$clocks_sram} {
+    foreach {edge patterns} $edges {
+        set ports [port_registers $patterns]
+        dict set groups $name $edge [dict filter $registers script {instance pin} {
+            dict exists $ports $instance
+        }]
+    }
+    if {$core_clock} {
         dict set groups $name sram [sram_pins $clock]
+        foreach region $regions {
+            dict set groups $name $region {}
+        }
+        dict for {instance pin} $registers {
+            dict set groups $name [region_of [sta::sta_to_db_inst [$pin instance]]] $instance $pin
+        }
     }
     dict set groups $name registers $registers
 }
@@ -138,6 +206,10 @@ set summary {}
 puts [format "%-11s %-10s %6s %9s %9s %9s %9s" clock group pins "min ns" "mean ns" "max ns" "skew ns"]
 dict for {name kinds} $groups {
     dict for {group pins} $kinds {
+        if {![dict size $pins] && $group in $regions} {
+            puts [format "%-11s %-10s %6d" $name $group 0]
+            continue
+        }
         if {![dict size $pins]} {
             fault "$name $group: the group is empty"
             continue
@@ -169,10 +241,110 @@ dict for {name kinds} $groups {
 }
 
 # ----------------------------------------------------------------------------
+# Tree cells and hold buffers by region
+# ----------------------------------------------------------------------------
+# Buffers and inverters are found by walking each clock from its pin through
+# them and through the clock gates. Hold buffers are the resizer's, which it
+# names hold and a number.
+proc master_kind {master} {
+    if {![dict exists $::master_kinds $master]} {
+        set cell [get_lib_cells -quiet */[$master getName]]
+        set kind other
+        if {[llength $cell] && [get_property $cell is_buffer]} {
+            set kind buffer
+        } elseif {[llength $cell] && [get_property $cell is_inverter]} {
+            set kind inverter
+        }
+        dict set ::master_kinds $master $kind
+    }
+    return [dict get $::master_kinds $master]
+}
+
+proc master_area {master} {
+    return [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+}
+
+set master_kinds {}
+set register_names {}
+dict for {name kinds} $groups {
+    dict for {instance pin} [dict get $kinds registers] {
+        dict set register_names [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+}
+
+set cells {}
+foreach region [concat $regions total] {
+    dict set cells $region {buffer 0 inverter 0 clock_area 0.0 hold 0 hold_area 0.0}
+}
+
+proc count_cell {region kind area} {
+    foreach key [list $region total] {
+        dict with ::cells $key {
+            incr $kind
+            if {$kind eq "hold"} {
+                set hold_area [expr {$hold_area + $area}]
+            } else {
+                set clock_area [expr {$clock_area + $area}]
+            }
+        }
+    }
+}
+
+set front {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend front [[$block findBTerm [get_full_name $source]] getNet]
+    }
+}
+set seen {}
+while {[llength $front]} {
+    set next {}
+    foreach net $front {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]} {
+                continue
+            }
+            dict set seen [$inst getName] 1
+            set master [$inst getMaster]
+            if {[$master isBlock] || [dict exists $register_names [$inst getName]]} {
+                continue
+            }
+            set kind [master_kind $master]
+            if {$kind ne "other"} {
+                count_cell [region_of $inst] $kind [master_area $master]
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
+        }
+    }
+    set front $next
+}
+
+foreach inst [$block getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]] && [master_kind [$inst getMaster]] eq "buffer"} {
+        count_cell [region_of $inst] hold [master_area [$inst getMaster]]
+    }
+}
+
+puts ""
+puts [format "%-10s %8s %9s %11s %8s %11s" region buffers inverters "area um2" hold "area um2"]
+dict for {region counts} $cells {
+    dict with counts {
+        puts [format "%-10s %8d %9d %11.0f %8d %11.0f" $region $buffer $inverter $clock_area $hold $hold_area]
+    }
+}
+puts ""
+
+# ----------------------------------------------------------------------------
 # SRAM clock against the registers
 # ----------------------------------------------------------------------------
 # Port registers are held to their mean arrival by the sign-off's clocks
-# check on the final layout, so they are reported here without a limit.
+# check on the final layout, so they and the regions are reported here
+# without a limit.
 set window $::env(SRAM_WINDOW_NS)
 if {[dict exists $summary clk_core sram] && [dict exists $summary clk_core registers]} {
     lassign [dict get $summary clk_core registers] - mean

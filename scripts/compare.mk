@@ -25,12 +25,15 @@ CLOCK_DB       ?= $(BUILD)/cts.odb
 CLOCK_SDC      ?= constraints/func.sdc
 SRAM_WINDOW_NS ?= 0.15
 REPORT_THREADS ?= 4
+CLOCK_EDIT     ?=
 
 .PHONY: clock-report
 
+# Test cases: CLOCK_EDIT names a Tcl file of tests/cases that changes the
+# database before the report
 clock-report: $(SLOW_MACRO_LIBS)
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) SRAM_WINDOW_NS=$(SRAM_WINDOW_NS) THREADS=$(REPORT_THREADS) \
-	    $(OPENROAD) scripts/clock_report.tcl
+	    CLOCK_EDIT=$(CLOCK_EDIT) $(OPENROAD) scripts/clock_report.tcl
 
 # ----------------------------------------------------------------------------
 # Utilization at each stage
