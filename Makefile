@@ -29,8 +29,6 @@ export CORE_WIDTH CORE_HEIGHT DIE_MARGIN MACRO_WEST_GAP MACRO_CHANNEL
 export MACRO_BACK_GAP MACRO_HALO_X MACRO_HALO_Y PIN_ORDER SCAN_CHAINS ROUTING_LAYERS
 export PLACE_DENSITY TIMING_DRIVEN REPEATER_DONT_USE
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_WIRE_LAYER HOLD_MARGIN
-export CTS_TREE_BUFFER CTS_LEAF_BUFFER CTS_TRUNK_DISTANCE CTS_CROSSBAR_WIDTH CTS_BACK_END_WIDTH
-export CTS_BALANCE_NS CTS_SRAM_LEAD_NS CTS_GATE_BALANCE
 export FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
 
 # ----------------------------------------------------------------------------
@@ -52,10 +50,8 @@ settings_global_place = PLACE_DENSITY TIMING_DRIVEN
 inputs_place        = $(BUILD)/global_place.odb $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/place.tcl
 settings_place      = REPEATER_DONT_USE
 inputs_cts          = $(BUILD)/place.odb $(FAST_MACRO_LIBS) $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/cts.tcl
-settings_cts        = CTS_BUFFERS CTS_ROOT_BUFFER CTS_TREE_BUFFER CTS_LEAF_BUFFER CTS_CLUSTER_SIZE \
-                      CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_TRUNK_DISTANCE CTS_WIRE_LAYER \
-                      CTS_CROSSBAR_WIDTH CTS_BACK_END_WIDTH CTS_BALANCE_NS CTS_SRAM_LEAD_NS \
-                      CTS_GATE_BALANCE HOLD_MARGIN REPEATER_DONT_USE FAST_LIBS
+settings_cts        = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+                      CTS_BUF_DISTANCE CTS_WIRE_LAYER HOLD_MARGIN REPEATER_DONT_USE FAST_LIBS
 inputs_global_route = $(BUILD)/cts.odb $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/global_route.tcl
 settings_global_route = HOLD_MARGIN REPEATER_DONT_USE ANTENNA_CELL
 inputs_route        = $(BUILD)/global_route.odb $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/route.tcl

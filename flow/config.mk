@@ -75,18 +75,10 @@ THREADS              = 8
 # ----------------------------------------------------------------------------
 CTS_BUFFERS          = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_ROOT_BUFFER      = sg13g2_buf_16
-CTS_TREE_BUFFER      = sg13g2_buf_8
-CTS_LEAF_BUFFER      = sg13g2_buf_4
 CTS_CLUSTER_SIZE     = 8
 CTS_CLUSTER_DIAMETER = 100
-CTS_BUF_DISTANCE     = 400
-CTS_TRUNK_DISTANCE   = 400
+CTS_BUF_DISTANCE     = 150
 CTS_WIRE_LAYER       = Metal5
-CTS_CROSSBAR_WIDTH   = 400
-CTS_BACK_END_WIDTH   = 250
-CTS_BALANCE_NS       = 0.06
-CTS_SRAM_LEAD_NS     = 0.05
-CTS_GATE_BALANCE     = clk_fabric
 HOLD_MARGIN          = 0.05
 
 # ----------------------------------------------------------------------------

@@ -66,7 +66,7 @@ Open, each listed in `signoff/pending` with its figure:
 
 ## Build and test
 
-The project needs these tools on the path: the `signoff` command (the project's sign-off, which judges every check), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and `jq`, with the IHP SG13G2 and sky130 kits in `$PDK_ROOT` and the flow scripts' platforms in `$FLOW_HOME`.
+The project needs these tools on the path: the `signoff` command (the project's sign-off, which judges every check), Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout and `jq`, with the IHP SG13G2 and sky130 kits in `$PDK_ROOT` and the flow scripts' platforms in `$FLOW_HOME`.
 `make model` also needs Rumur (Debian package `rumur`).
 
 The test command, which CI runs through `.ci/run`, is:
@@ -82,7 +82,9 @@ Each stage is rebuilt when the content of its inputs or settings changes.
 |---|---|
 | `make synth` | flat IHP netlist, `build/cerium_xbar/synth.v` |
 | `make floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `route` | one checkpoint database per stage in `build/cerium_xbar/` |
-| `make finish`, `gds`, `views` | final database, netlist, DEF, SPEF, abstract, GDS and the block's Liberty views at three corners |
+| `make finish`, `gds` | final database, scan-inserted netlist, DEF, nominal SPEF and GDS |
+| `make views` | every hand-off view: GDS, abstract LEF and pin table, scan chain table, Liberty and SPEF at slow, typical and fast, and one standalone SDC per mode (`doc/integration.rst`, section 2) |
+| `make check-views` | the checks of the abstract, the timing models and the hand-off SDC |
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` command on both levels, and the project's own checks |
 | `make check-floorplan` | the project's floorplan and scan check on the placed database |
 | `make scan-sim`, `xcheck` | scan shift through every chain, and the four-state Icarus run, on a netlist |
