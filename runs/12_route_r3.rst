@@ -19,13 +19,13 @@ stage that follows routing in the committed flow (the database was copied
 to ``eco.odb``). Its own timing, with parasitics from OpenROAD's extraction
 at the slow corner, is given below.
 
-===========  ========  ========  =========
-Stage        WNS core  TNS core  Hold core
-===========  ========  ========  =========
-cts          -0.011    -0.0      0.000
-global route -1.461    -34.3     -0.138
-final        -2.215    -12.3     -0.213
-===========  ========  ========  =========
+============  ========  ========  =========
+Stage         WNS core  TNS core  Hold core
+============  ========  ========  =========
+cts           -0.011    -0.0      0.000
+global route  -1.461    -34.3     -0.138
+final         -2.215    -12.3     -0.213
+============  ========  ========  =========
 
 The worst paths all pass one ``sg13g2_o21ai_1`` in front end 2 whose
 output net crosses the die to the east target registers. Its load of

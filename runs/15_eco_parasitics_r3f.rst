@@ -43,13 +43,13 @@ threads. The table below compares the finish stage's own slow-corner
 figure with ``signoff run --only timing`` on the finished database
 (``build/signoff/r3f``).
 
-=====  ============  ============  ========  ==========  ==========  ===========
-Run    Flow WNS      Sign-off WNS  Failing   Hold        Slew pins   Cap. pins
-       (ns)          (ns)          endpoints (ns)
-=====  ============  ============  ========  ==========  ==========  ===========
-r3e    -0.066        -0.464        177       -0.006      334         70
-r3f    -0.335        -0.3347       30        met         91          64
-=====  ============  ============  ========  ==========  ==========  ===========
+=====  ============  ============  =========  ==========  ==========  ===========
+Run    Flow WNS      Sign-off WNS  Failing    Hold        Slew pins   Cap. pins
+       (ns)          (ns)          endpoints  (ns)
+=====  ============  ============  =========  ==========  ==========  ===========
+r3e    -0.066        -0.464        177        -0.006      334         70
+r3f    -0.335        -0.3347       30         met         91          64
+=====  ============  ============  =========  ==========  ==========  ===========
 
 The flow and sign-off now agree on setup to the picosecond. The worst path
 runs from ``u_front_0.burst_open_reg`` to ``u_front_0.head[88]_reg``.

@@ -14,20 +14,20 @@ register branch. It ran on the placed database of r4 on four threads, and
 the clock report gave these figures at the slow corner with placement
 wires:
 
-=============================================  ====================  ====================
-Figure                                         r4, stock tree        c02
-=============================================  ====================  ====================
-west port registers (min / mean / max)         2.831 / 3.107 / 3.360  2.165 / 2.306 / 2.481
-spread at the west port registers              0.528 ns              0.316 ns
-spread at the east port registers              0.341 ns              0.319 ns
-SRAMs against the register mean                -0.056 to +0.107 ns   -0.043 to +0.043 ns
-all ``clk_core`` registers (mean, spread)      2.982, 0.548 ns       2.363, 0.881 ns
-clock buffers and inverters, area              5,242, 206,707 um2    4,639, 127,095 um2
-hold buffers after the tree                    2,621                 1,954
-setup after the tree (WNS / TNS)               -0.057 / -0.07 ns     -0.114 / -0.72 ns
-setup at global route (WNS / TNS)              -0.364 / -27.6 ns     -0.676 / -49.4 ns
-utilization after the tree                     60.5%                 58.6%
-=============================================  ====================  ====================
+=============================================  ========================  ========================
+Figure                                         r4, stock tree            c02
+=============================================  ========================  ========================
+west port registers (min / mean / max)         2.831 / 3.107 / 3.360     2.165 / 2.306 / 2.481
+spread at the west port registers              0.528 ns                  0.316 ns
+spread at the east port registers              0.341 ns                  0.319 ns
+SRAMs against the register mean                -0.056 to +0.107 ns       -0.043 to +0.043 ns
+all ``clk_core`` registers (mean, spread)      2.982, 0.548 ns           2.363, 0.881 ns
+clock buffers and inverters, area              5,242, 206,707 um2        4,639, 127,095 um2
+hold buffers after the tree                    2,621                     1,954
+setup after the tree (WNS / TNS)               -0.057 / -0.07 ns         -0.114 / -0.72 ns
+setup at global route (WNS / TNS)              -0.364 / -27.6 ns         -0.676 / -49.4 ns
+utilization after the tree                     60.5%                     58.6%
+=============================================  ========================  ========================
 
 The tree is shorter and smaller, and the port registers of each edge are
 closer together, but setup at global route is 0.3 ns worse. The worst path

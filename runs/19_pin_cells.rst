@@ -1,5 +1,5 @@
-Runs p1 to p3: port registers and SRAM pin cells placed at their pins
-======================================================================
+Runs p10 to p14: port registers and SRAM pin cells placed at their pins
+=======================================================================
 
 In run r4 global placement put port registers where their fanout pulled
 them. The worst setup path of sign-off ran from ``mst0_req_addr[29]``
@@ -37,23 +37,23 @@ port, because the port budget is the tighter.
 Runs
 ----
 
-Each run took r4's power grid database (p1, p2) or that of RTL 5ec1c9a
-(p3, p5) through ``global_place.tcl`` and ``place.tcl`` on four threads.
+Each run took r4's power grid database (p10, p11) or that of RTL 5ec1c9a
+(p12, p13) through ``global_place.tcl`` and ``place.tcl`` on four threads.
 
 =====  ====================================  ===========  ==================  =========
 Run    Placed at the pins                    HPWL (m)     Setup WNS / TNS     Util.
 =====  ====================================  ===========  ==================  =========
 r4     nothing                               6.53         -0.131 / -2.7 ns    55.1%
-p1     all, the head registers at the SRAM   8.01         -0.142 / -4.4 ns    55.6%
+p10    all, the head registers at the SRAM   8.01         -0.142 / -4.4 ns    55.6%
        and the channels kept free
-p2     all, the channels kept free           8.29         -0.343 / -3.9 ns    55.6%
-p5     all but the west ports, channels      7.75         stopped             --
+p11    all, the channels kept free           8.29         -0.343 / -3.9 ns    55.6%
+p13    all but the west ports, channels      7.75         stopped             --
        kept free
-p3     all, the channels open                7.33         -0.100 / -1.7 ns    55.3%
+p12    all, the channels open                7.33         -0.100 / -1.7 ns    55.3%
 =====  ====================================  ===========  ==================  =========
 
 Keeping the SRAM channels free of every other cell during global placement
-cost 1.0 m of wire (p2 against p3). p2 went on through the stock clock tree
+cost 1.0 m of wire (p11 against p12). p11 went on through the stock clock tree
 (setup -0.453 ns) and global routing, which stopped with overflow on 41,660
 edges, most of them west of x = 1,000 um and in the rows north and south of
 the macro stack, where the lanes' signals go round the macros::
@@ -63,10 +63,10 @@ the macro stack, where the lanes' signals go round the macros::
     [ERROR GRT-0116] Global routing finished with congestion.
 
 So the channels stay open. Placing the west port registers at the pins cost
-0.55 m (p2 against p5), the price of the port strip that the specification
+0.55 m (p11 against p13), the price of the port strip that the specification
 plans west of the macros.
 
-On p3 at placement, the longest backplane pin-to-register distance is
+On p12 at placement, the longest backplane pin-to-register distance is
 152 um, the farthest SRAM data output load is 21 um, and no SRAM output
 drives a buffer. The worst west input path is ``mst3_req_valid`` into the
 link buffer's select logic, whose fanout reaches every bit of the head and
