@@ -251,3 +251,100 @@ The findings, their fixes and the test that covers each are given below.
      - A delayed request is raised only while its entry holds a tag at that target or a tag is available to its master there, and it is withdrawn otherwise.
      - pipeline model, bench run test=retry (two reads of one master to a target with one tag available to it, the first retried, with posted writes behind them; at every target two masters hold three tags each across RETRY while a third master's tagged read and posted writes go on)
      - model in make model, bench, run retry
+
+
+3. Findings from the first full pass
+====================================
+
+Findings R29 to R34 came from reading the first full pass (run r4, RTL e702ebb), its records and its layout picture against the requirements and the reference documents.
+R29 changed the arbitration rules after RTL freeze. Its rules were then reviewed against the requirements by a reviewer who had only the requirements and the changed sections of the two specifications, which gave findings R35 to R41.
+The findings, their fixes and the test or run that covers each are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 17 9
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R29
+     - One master streams posted bursts to a target while another waits. No master was ever granted twice in a row while another requested, so the required cap on consecutive bursts never changed a decision. A forced or capped grant to a lower level could also be followed by that level's reserved slot, so a higher level waited two grants.
+     - serious
+     - A master whose grant is released and that requests again at the same target is granted again, as in the reference's repeat request mode, up to ``BURST_CAP`` consecutive grants (0 turns repeats off). A repeat gives way to a waiting higher level and to an expired fairness timer, and every grant uses the pending slot of the levels above its master's level.
+     - bench run test=ordering (repeat sequences at caps 0, 1 and 4, a lower and a higher level streaming against each other, a fairness expiry inside a sequence)
+     - bench, run ordering
+   * - R30
+     - The worst setup path of r4 runs from ``mst0_req_addr[29]`` through two hold delay cells and a buffer on a 280 fF net to a register about a millimetre from its pin, because global placement put port registers where their fanout pulled them.
+     - serious
+     - The east and north port registers, found by query from the port, are placed at their pins before global placement. The west port registers are left to the placer, because held at their pins they overflowed global routing over the macros (run p3). The flow reads the SDC after the wires, so that port budgets count from the same reference register as in sign-off.
+     - flow, port report of each stage (longest pin-to-register distance, port slack, hold cells on port paths)
+     - runs/
+   * - R31
+     - The ``clk_core`` port registers of r4 see 2.84 to 3.37 ns of insertion delay, and with 5% OCV the unshared part costs up to 0.3 ns on paths between distant units and on every port path.
+     - serious
+     - Open. A tree built from the floorplan (run c02) cut the insertion delay from 2.98 to 2.36 ns and the west port register spread from 0.53 to 0.32 ns, but lost 0.3 ns of setup at global route to its unbalanced gated subtrees, so the flow keeps the stock tree.
+     - clock report of each run (insertion and skew by region, clock and hold cell counts)
+     - runs/, not met
+   * - R32
+     - At the slow corner 60 SRAM data outputs drive up to 108.7 fF against the macro's 64 fF, and three data inputs see 0.59 ns of slew at typical against 0.476 ns.
+     - serious
+     - The read data gates and registers are placed at their pins in the channel, found by query from the macro pins, before global placement. The drivers of the SRAM inputs are left to the placer, for the same overflow as the west ports.
+     - sign-off electrical check at every corner, port report of each stage (farthest SRAM pin driver and load)
+     - runs/
+   * - R33
+     - The project's utilization check failed on the routed block (61.3%) against the plan's 57%, which was an estimate, while the requirement is 46% at the start.
+     - minor
+     - The check holds the starting figure and the 2:1 sides and reports the later stages against the measured estimates in the specification.
+     - ``make utilization`` on every run, seen to fail with a starting target of 50%
+     - runs/
+   * - R34
+     - Both SDC files source a Tcl script of the installed sign-off command for the mean clock arrival, and the block's timing views were written with the SDC's driving cell on the clock ports.
+     - minor
+     - The hand-off SDC of each mode is written with the port delays resolved to numbers, and the views are written without a driving cell on the clock ports.
+     - hand-off SDC read alone in a fresh timing session, views compared with the block's own timing at each corner
+     - runs/
+   * - R35
+     - Review of R29. M (level 0, fairness limit 10) and W (level 3) stream to one target. If M's timer counted during its own grant, rule 2 would repeat M ahead of W and past a cap of 0 (W M M M M W).
+     - serious
+     - No change in the RTL, whose timer restarts while its master holds the grant. The timer is defined exactly in the interface specification, with a row for the case in the outcome table.
+     - bench run test=ordering (M against W at caps 4 and 0; a copy of the arbiter whose timer counts during the grant fails it)
+     - bench, run ordering
+   * - R36
+     - Review of R29. A master left out by the cap at a round decision dropped out of the round that started there, so a late joiner of its level was served twice before it.
+     - minor
+     - A round is loaded from the requests before the cap is applied, and forced and repeat grants start no round but count as the master's turn.
+     - bench run test=ordering (a late joiner at cap 2; the old arbiter fails it)
+     - bench, run ordering
+   * - R37
+     - Review of R29. "Requests again" was defined on an internal request, so the bench could not predict a repeat from the ports.
+     - minor
+     - The interface specification gives the rule for posted bursts at the ports (the next first beat taken at least three backplane cycles before the last beat is presented), and leaves the order free for delayed requests and mixed traffic.
+     - none beyond the repeat streams of test=ordering; the boundary is read from the RTL, not tested
+     - not tested
+   * - R38
+     - Review of R29. Parking had no effect at the ports, because the parked master holds no grant.
+     - serious
+     - Open. The deviation is stated in the specification: a held grant would save nothing for a posted burst, whose first read comes at E4 either way, and one backplane cycle for a delayed request raised at a middle edge. It needs a change in the front end as well as the arbiter.
+     - none
+     - open
+   * - R39
+     - Review of R29. With several timers expired together, the last expired master waits more than one decision.
+     - minor
+     - The specifications say "within k + 1 decisions" for k other expired masters ahead of it, with the worst-case wait.
+     - bench run test=ordering (the fairness limit 40 case); the worst case is not tested
+     - bench, run ordering
+   * - R40
+     - Review of R29. The timer of a delayed request withdrawn for want of a tag was not specified.
+     - minor
+     - The interface specification states that the timer restarts whenever the request may not take part.
+     - none
+     - not tested
+   * - R41
+     - Review of R29. A repeat could grant a delayed request on tag availability registered before the previous grant took its tag.
+     - minor
+     - Not present: the arbiter's copy of availability is cleared for the cycle after a tag is given, and the next decision comes at least two core cycles after a grant. Both specifications say so, and an assertion in the arbiter checks the second fact.
+     - assertion ``no_release_after_grant`` in every bench run; not yet seen to fail on a bad input
+     - bench, every run

@@ -352,6 +352,7 @@ A target that answers RETRY therefore sees every repeat of that request with the
 Each target keeps at least one tag for every master.
 A master may take a free tag at a target only when, after it has done so, at least as many tags stay free there as there are other masters that hold no tag at that target.
 A tag is available to a master when it may take it by this rule.
+Availability at each decision of the arbiter (section 4.8) counts every tag given out by earlier grants at that target, including the grant made at the decision before.
 Unless tags of the target are retired, a master that holds no tag there finds one available.
 
 A target must accept a closing beat (section 5.3) at any time.
@@ -385,13 +386,22 @@ This is a property of the design and sets no order at the ports.
 Each target has a retry arbiter that grants its link to one master at a time.
 A grant covers one posted burst or one delayed request, and a closing beat owed at that target goes out ahead of it (section 5.3).
 A master is granted at one target at a time.
+It requests with one transaction at a time, its next posted burst or delayed request in the order of section 4.7, from the release of its previous grant or from the handshake of the burst's first beat, whichever is later.
 A delayed request takes part only while it holds a tag at that target or a tag is available to its master there (section 4.6).
 A delayed request that has no tag is withdrawn while no tag is available, so it does not hold back the master's other posted bursts and delayed requests.
 Each master has a 2-bit priority level (``PRIORITY``), and level 3 is the highest.
 Round-robin order runs from the master after the one granted last, in increasing index, modulo 4.
 
 A grant is released when its burst or delayed request has been read out toward the target, and the next decision is taken then.
+While the target takes every beat in the backplane cycle in which it is presented, a posted burst is released one backplane cycle before its last beat is presented on the target link.
 The master whose grant is released requests again when, at that decision, it requests at the same target with its next posted burst or delayed request.
+For posted bursts this is seen at the ports as follows, with the target taking every beat as it is presented:
+
+* the master requests again when the first beat of its next burst was taken on its request link at least three backplane cycles before the current burst's last beat is presented on the target link;
+* it does not when that first beat was taken one backplane cycle before that presentation or later;
+* at two backplane cycles, and whenever the target stalls one of the last three beats of the current burst, either outcome is correct.
+
+When the current or the next transaction is a delayed request, and when the master has both posted bursts and delayed requests waiting, whether it requests again is free, because its front end offers the two kinds in turn (section 4.7).
 A master's consecutive grants at a target are counted from its first grant there after a grant to another master, whether or not other masters were requesting, and the count stops at 15.
 
 At each decision the arbiter applies these rules in order:
@@ -402,9 +412,8 @@ At each decision the arbiter applies these rules in order:
 4. Rounds. Otherwise the highest requesting level is served.
    A round of a level grants each master of that level that requests at the start of the round once, in round-robin order, and ends with one slot for the levels below.
    That slot is given by the same rules to the highest lower level that requests, and it is skipped when none does.
-   Every grant to a master, whichever rule gives it, uses the pending slot of each level above that master's level.
-5. Parking. With no request, the arbiter parks on the master granted last.
-   It holds no grant while parked, and the parked master is granted at the next decision when it requests alone.
+5. Parking. With no request, the arbiter keeps the master granted last as the start of round-robin order.
+   It holds no grant while parked, so the parked master's next request is decided like any other (one core cycle from registered request to registered grant), and it is granted at that decision when it requests alone.
 
 A ``BURST_CAP`` of 0 disables rules 1 and 3.
 A ``BURST_CAP`` of 1 leaves rule 3 no effect, because the master granted last is then always left out while another master requests.
@@ -413,12 +422,26 @@ While ``BURST_CAP`` is not 0, a waiting master of the same or a lower level sees
 Rule 3 applies only at the release of a grant, so a master that requests again only after the arbiter has parked is not repeated.
 The uncontended latency of section 1.2 includes the decision for a parked master.
 
+Parking differs from the reference arbiter (Cerium-XBAR specification, section 3.4), in which the parked master keeps the bus and is served without arbitration.
+Here a parked master gains nothing at the ports, and a master of its level that requests in the same cycle is granted first, because round-robin order starts after the parked master.
+For a posted burst a held grant would save no latency, because the first beat is read in the second read slot after its write whether or not a grant is held, and the grant arrives one backplane cycle before that slot.
+For a delayed request whose request rises at a middle edge, a held grant would save one backplane cycle.
+
+Only rule 4 starts a round.
+A grant by rule 2 or rule 3 counts as the granted master's turn in the current round of its level, and every grant, whichever rule gives it, uses the pending slot of each level above the granted master's level.
+A master left out by rule 1 still belongs to a round of its level that starts at that decision, and it is served in that round.
+When no unserved member of the current round requests at a decision, the round counts as ended at that decision.
+Its slot then follows when it is still pending and a lower level requests, and otherwise a new round starts with the masters of that level that request.
+An unserved member that requests again before a new round starts at its level still has its turn in the old round.
+
 The outcome when master M's grant is released, M requests again, and another master W requests at the same target is given below.
 The first row that applies gives the next grant.
 
 ============================================================  ==================================================
 Case at the release of M's grant                              Next grant
 ============================================================  ==================================================
+M's own fairness timer has expired                            cannot occur, because that timer restarts while
+                                                              M holds the grant (below)
 M has had ``BURST_CAP`` (not 0) consecutive grants            not M (rules 2 and 4 among the others)
 W's fairness timer has expired                                W, or another expired master in round-robin order
 ``BURST_CAP`` is 0                                            by rule 4
@@ -429,12 +452,23 @@ none of the above                                             M (repeat)
 For example, take two masters at one level that both stream posted bursts to one target and never expire, with M granted once before W requests.
 The grants run M W M W for a ``BURST_CAP`` of 0 or 1, and M M M M W W W W M M M M for a ``BURST_CAP`` of 4.
 With M at level 0, W at level 3 and a ``BURST_CAP`` of 4 they run M W W W W M W W W W, and with the levels exchanged M M M M W M M M M W.
+With a ``BURST_CAP`` of 2, masters 0, 1 and 2 at level 3 and master 3 at level 0, where master 0 has been granted alone and the others start requesting at its first release, the grants run 0 0 3 0 0 1 1 2 2 3.
+Master 3 comes first because the round that master 0's first grant began has ended with its slot still pending.
+With a ``BURST_CAP`` of 1, masters 0 and 1 at level 3, master 1 with a ``FAIRNESS`` limit of 10, and master 2 at level 0, all streaming 16-beat bursts, the grants run 0 1 2 1 0 1 2 1, because master 1 expires during each slot burst of master 2.
 
-A master's fairness timer at a target counts the backplane cycles in which its request there waits.
-It expires when it reaches that master's ``FAIRNESS`` limit, and it restarts when the master is granted there.
-An expired master is granted at the next decision, so an expired timer ends another master's repeat sequence at the end of the current burst or delayed request.
+A master's fairness timer at a target counts the backplane cycles in which the master requests there, its request may take part in the decision, and the master holds no grant there.
+It restarts at 0 while the master holds a grant there, and while its request there is withdrawn or may not take part (a delayed request without a tag held or available, or with an ERROR owed to the master from that target).
+A waiting delayed request that is withdrawn for lack of a tag therefore counts from 0 again when it is raised again.
+The timer expires when it reaches that master's ``FAIRNESS`` limit.
+It never counts the master's own grant, so the master whose grant is released is never expired by its own wait.
+For example, with M at level 0 and a ``FAIRNESS`` limit of 10, W at level 3 with a limit of 255, and both streaming 16-beat bursts to one target, the grants run W M W M for any ``BURST_CAP``, because M expires during each of W's bursts and is not repeated after its own.
+
+An expired master is granted within k + 1 decisions, where k is the number of other requesting masters that have expired and lie before it in round-robin order, at most 3.
+Expired masters are served in round-robin order, and while one requests, no repeat or round decision is taken.
+Its wait is therefore at most its ``FAIRNESS`` limit, the tolerance of section 1.3, the rest of the current transaction and k further transactions.
 For example, 16-beat bursts that stream without pause take 16 backplane cycles each, so a waiting master with a ``FAIRNESS`` limit of 40 ends each sequence after the streaming master's third burst, with a ``BURST_CAP`` of 4.
 The order among requests that these rules leave open is free.
+
 
 5. Timeouts and errors
 ======================

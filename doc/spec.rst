@@ -178,6 +178,8 @@ Each target keeps at least one tag for each master, so that the retried requests
 The front end raises a delayed request only while its entry holds a tag at that target or the target shows a tag available to that master, and it withdraws a request not yet granted when the target shows none.
 A request without a tag therefore never blocks the request register while the entry that holds the tag waits behind it.
 The back end gives each new delayed request the lowest free tag and records its master and entry, and completions are routed back by that tag.
+The arbiter reads tag availability from a registered copy that is cleared for the cycle after a tag is given out or retired.
+A released grant reaches the arbiter at the earliest two core cycles after the grant, which an assertion in the arbiter checks, so no decision sees availability from before the tag taken by the grant ahead of it.
 
 The posted bursts and the delayed requests of one master take turns for the request register, and the delayed entries that may be sent are taken in round-robin order.
 A master holds at most one grant at a time.
@@ -186,8 +188,10 @@ A master holds at most one grant at a time.
 ---------------
 
 Each retry arbiter follows the arbiter of *MPC8313E Bus Arbitration and Monitoring*, section 2.2.
-It has four priority levels with round robin inside a level, one slot in each round reserved for the levels below, repeat grants up to a cap on consecutive bursts from one master, and parking on the last master.
-A fairness timer for each master forces that master's grant at the next burst boundary when it expires, and expired timers are served in round-robin order.
+It has four priority levels with round robin inside a level, one slot in each round reserved for the levels below, repeat grants up to a cap on consecutive bursts from one master, and a reduced form of parking on the last master (below).
+A fairness timer for each master forces that master's grant when it expires.
+Expired masters are served in round-robin order, so a master is granted within k + 1 decisions when k other requesting masters ahead of it in that order have also expired.
+A timer restarts while its master holds the grant, so the master released at a decision never arrives there expired, and its own timer cannot repeat it past a higher level or the cap.
 
 The repeat grant follows the reference's repeat request mode (section 2.2, item 3) and its repeat count (section 3.1).
 A master whose grant is released and that requests again at the same target is granted again ahead of the round, until it has had ``BURST_CAP`` consecutive grants there.
@@ -197,9 +201,15 @@ A cap of 0 turns repeats off, and the count of consecutive grants includes grant
 
 Requests and arbiter state are registered, and the grant is registered one core cycle later (registered requests to registered grant in one cycle).
 The repeat decision is formed from the same registered requests, grant, release and levels as the rounds, and it selects the last master ahead of the round-robin pick, which adds one multiplexer level to that path.
-The grant register is cleared when the transaction is released, and the round-robin pointer stays on the last master, which is how the arbiter parks.
-Forced and repeat grants leave the rounds where they were, but every grant uses the pending slot of the levels above the granted master's level.
+Only a round decision loads a round, from the requests before the cap is applied, so a master left out by the cap keeps its turn in the new round.
+Every grant, forced and repeat grants included, clears the granted master from the round of its level and clears the pending slot of each level above it.
 Without that, a master of a lower level given a grant by the cap or by its timer would take the slot as well, and get two grants in a row while a higher level waited.
+
+The grant register is cleared when the transaction is released, and the round-robin pointer stays on the last master, which is how the arbiter parks.
+This falls short of the reference and of the required parking on the last master, because the parked master holds no grant and parking only sets where round-robin order starts.
+A held grant would save no latency for a posted burst, because the PWB arms a read only at the middle edge after the write, so the first read comes at E4 of section 4.2 whether or not a grant is held.
+It would save one backplane cycle for a delayed request raised at a middle edge.
+A held grant also needs the master front end to use a grant that it has not requested, and the arbiter to take it back at another master's request, which is a change to the front end as well as the arbiter and has not been made.
 The exact rules and the outcome where requests meet are given in the interface specification, section 4.8.
 
 3.5 Timeout monitors
@@ -590,7 +600,9 @@ Run                Coverage
                    activity for power
 ``latency``        uncontended first-beat latency in both directions for every pair, back-to-back bursts to
                    one target and to two targets, ``write_latency_cycles`` and ``completion_latency_cycles``
-``ordering``       reads after queued posted writes (up to 16 bursts), reads retried while later writes drain,
+``ordering``       repeat grants at caps 0, 1, 2 and 4 against the reference model, a short fairness limit
+                   at a low level against a high level, a master left out by the cap joining the new round,
+                   reads after queued posted writes (up to 16 bursts), reads retried while later writes drain,
                    posted writes passing reads, arbitration levels, reserved slot, burst cap, fairness
                    expiries, several targets completing to one master
 ``retry``          targets that answer RETRY and match repeats on tag, hold window, discard time,

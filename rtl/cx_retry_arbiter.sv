@@ -53,6 +53,7 @@ module cx_retry_arbiter #(
   logic [3:0][3:0] round_mask;
   logic [3:0]      slot_pending;
   logic [3:0][3:0] level_candidates;
+  logic [3:0][3:0] level_requests;
   logic [3:0]      level_active;
   logic [3:0]      lower_active;
   logic [3:0]      in_round;
@@ -106,6 +107,7 @@ module cx_retry_arbiter #(
   always_comb begin
     for (int level = 0; level < 4; level++) begin
       for (int m = 0; m < 4; m++) begin
+        level_requests[level][m]   = eligible[m] && priority_level[m] == 2'(level);
         level_candidates[level][m] = candidates[m] && priority_level[m] == 2'(level);
       end
       level_active[level] = |level_candidates[level];
@@ -175,6 +177,7 @@ module cx_retry_arbiter #(
   // Last master, consecutive grants and rounds. Only a round decision starts
   // a round, and every grant to a lower level uses the slot of the levels
   // above it, so that a capped or forced grant is not followed by the slot.
+  // A master left out by the cap still joins the round that starts then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_master  <= 2'd3;
@@ -195,7 +198,7 @@ module cx_retry_arbiter #(
           slot_pending[level] <= 1'b0;
         end
         if (serve[level] && !in_round[level] && round_decision) begin
-          round_mask[level]   <= level_candidates[level] & ~winner;
+          round_mask[level]   <= level_requests[level] & ~winner;
           slot_pending[level] <= level != 0;
         end else begin
           round_mask[level] <= round_mask[level] & ~winner;
@@ -204,7 +207,9 @@ module cx_retry_arbiter #(
     end
   end
 
-  // Fairness timers count backplane cycles of waiting
+  // Fairness timers count backplane cycles of waiting. A master's own grant
+  // restarts its timer, so the master released at a decision never arrives
+  // there expired.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fairness_count <= '0;
@@ -224,6 +229,13 @@ module cx_retry_arbiter #(
   request_to_grant : assert property (
     @(posedge clk) disable iff (!rst_n)
     (decide && |eligible) |=> (grant_start && $onehot(grant) && |(grant & $past(eligible)))
+  );
+
+  // The tag level is cleared for the cycle after a tag is given, which
+  // covers the next decision only while no grant is released in that cycle
+  no_release_after_grant : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(grant_start && |(grant & release_grant))
   );
   // verilator lint_on SYNCASYNCNET
 

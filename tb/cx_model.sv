@@ -59,6 +59,7 @@ package cx_model_pkg;
   class cx_arbiter_model;
     int       burst_cap;
     int       level[4];
+    int       fairness[4];
     int       last;
     int       run;
     bit [3:0] round[4];
@@ -69,9 +70,10 @@ package cx_model_pkg;
       last      = 3;
       run       = 0;
       for (int i = 0; i < 4; i++) begin
-        level[i] = 0;
-        round[i] = '0;
-        slot[i]  = 1'b0;
+        level[i]    = 0;
+        fairness[i] = 255;
+        round[i]    = '0;
+        slot[i]     = 1'b0;
       end
     endfunction
 
@@ -97,6 +99,7 @@ package cx_model_pkg;
     // One decision. released is set when it follows the release of the last
     // master's grant, and clear when the arbiter was parked.
     function int decide(bit [3:0] requesting, bit [3:0] expired, bit released);
+      bit [3:0] asking;
       bit [3:0] others;
       bit [3:0] pool;
       bit       higher;
@@ -106,6 +109,7 @@ package cx_model_pkg;
       if (requesting == '0) begin
         return -1;
       end
+      asking = requesting;
       others = requesting & ~(4'b0001 << last);
 
       // Cap
@@ -151,7 +155,7 @@ package cx_model_pkg;
         winner = next_after(round[top] & pool);
       end else begin
         winner     = next_after(pool);
-        round[top] = pool;
+        round[top] = at_level(asking, top);
         slot[top]  = top != 0;
       end
       return grant(winner);
@@ -174,9 +178,16 @@ package cx_model_pkg;
     // Grant order of posted streams. Every master named in bursts queues that
     // many bursts, and each requests again at its own release while it has
     // bursts left. Only the first master requests at the first decision.
-    function string stream_order(int bursts[4], int first);
+    // With burst_cycles set, fairness timers run: the others have waited
+    // first_wait backplane cycles at the first release, every grant lasts
+    // burst_cycles, and a master's own grant never counts as waiting. A
+    // late master requests only after late_after grants.
+    function string stream_order(int bursts[4], int first, int burst_cycles = 0, int first_wait = 0,
+                                 int late = -1, int late_after = 0);
       int       left[4];
+      int       waited[4];
       bit [3:0] requesting;
+      bit [3:0] expired;
       bit       released;
       int       winner;
       string    order;
@@ -185,15 +196,24 @@ package cx_model_pkg;
       released   = 1'b0;
       order      = "";
       winner     = decide(requesting, '0, released);
+      for (int m = 0; m < 4; m++) begin
+        waited[m] = m == first ? 0 : first_wait;
+      end
       while (winner >= 0) begin
         order = {order, $sformatf("%0d", winner)};
         left[winner]--;
-        requesting = '0;
+        waited[winner] = 0;
+        requesting     = '0;
+        expired        = '0;
         for (int m = 0; m < 4; m++) begin
-          requesting[m] = left[m] > 0;
+          requesting[m] = left[m] > 0 && (m != late || order.len() >= late_after);
+          if (burst_cycles > 0 && m != winner && requesting[m] && order.len() > 1) begin
+            waited[m] += burst_cycles;
+          end
+          expired[m] = burst_cycles > 0 && requesting[m] && waited[m] >= (fairness[m] > 0 ? fairness[m] : 1);
         end
         released = 1'b1;
-        winner   = decide(requesting, '0, released);
+        winner   = decide(requesting, expired, released);
       end
       return order;
     endfunction

@@ -546,7 +546,8 @@ module cx_tb;
   task automatic set_master(int master, int level, int fairness);
     ahb_write(REG_MASTER_CONFIG + 12'(4 * master), {16'd0, 8'(fairness), 6'd0, 2'(level)});
     for (int t = 0; t < 4; t++) begin
-      scoreboard.model.arbiter[t].level[master] = level;
+      scoreboard.model.arbiter[t].level[master]    = level;
+      scoreboard.model.arbiter[t].fairness[master] = fairness;
     end
   endtask
 
@@ -2229,38 +2230,61 @@ module cx_tb;
     return longest;
   endfunction
 
-  // One master streams bursts to a held target, and a second master queues
-  // behind its first grant. The grant order must be the model's, and the
-  // streamer's runs must stay within the cap while the other waits.
-  task automatic stream_against(int target, int streamer, int waiter, int stream_bursts, int wait_bursts,
-                                int offset, int longest);
-    int    bursts[4];
+  // The first master streams bursts to a held target, and the others queue
+  // behind its first grant, or the late master once late_after bursts have
+  // begun. The grant order must be the model's, which runs the fairness
+  // timers when burst_cycles is set. The first burst is held for 24
+  // backplane cycles after the others queue.
+  task automatic stream_group(int target, int first, int bursts[4], int beats, int offset, output string grants,
+                              input int burst_cycles = 0, input int late = -1, input int late_after = 0);
     int    from;
-    int    seen;
-    string grants;
     string expected;
 
     from = scoreboard.model.burst_order[target].size();
     target_plan[target].ready_hold = 1'b1;
-    queue_bursts(streamer, target, offset, stream_bursts, 4);
+    queue_bursts(first, target, offset, bursts[first], beats);
     backplane_cycles(8);
-    queue_bursts(waiter, target, offset, wait_bursts, 4);
+    for (int m = 0; m < 4; m++) begin
+      if (m != first && m != late) begin
+        queue_bursts(m, target, offset, bursts[m], beats);
+      end
+    end
     backplane_cycles(24);
     target_plan[target].ready_hold = 1'b0;
+    if (late >= 0) begin
+      while (scoreboard.model.burst_order[target].size() - from < late_after) begin
+        backplane_cycles(1);
+      end
+      queue_bursts(late, target, offset, bursts[late], beats);
+    end
     drain();
+
+    expected = scoreboard.model.arbiter[target].stream_order(bursts, first, burst_cycles, 24, late, late_after);
+    grants   = grant_text(target, from);
+    $display("REPEAT target %0d cap %0d levels %0d/%0d/%0d/%0d fairness %0d/%0d/%0d/%0d grants %s", target,
+             scoreboard.model.arbiter[target].burst_cap,
+             scoreboard.model.arbiter[target].level[0], scoreboard.model.arbiter[target].level[1],
+             scoreboard.model.arbiter[target].level[2], scoreboard.model.arbiter[target].level[3],
+             scoreboard.model.arbiter[target].fairness[0], scoreboard.model.arbiter[target].fairness[1],
+             scoreboard.model.arbiter[target].fairness[2], scoreboard.model.arbiter[target].fairness[3], grants);
+    if (grants != expected) begin
+      fail($sformatf("grants at target %0d ran %s, expected %s", target, grants, expected));
+    end
+  endtask
+
+  // One master streams against another, and its runs must stay within the
+  // cap while the other waits
+  task automatic stream_against(int target, int streamer, int waiter, int stream_bursts, int wait_bursts,
+                                int offset, int longest);
+    int    bursts[4];
+    int    seen;
+    string grants;
 
     bursts           = '{default: 0};
     bursts[streamer] = stream_bursts;
     bursts[waiter]   = wait_bursts;
-    expected = scoreboard.model.arbiter[target].stream_order(bursts, streamer);
-    grants   = grant_text(target, from);
-    seen     = longest_run(grants, streamer, waiter);
-    $display("REPEAT target %0d cap %0d levels %0d/%0d grants %s, longest run %0d", target,
-             scoreboard.model.arbiter[target].burst_cap, scoreboard.model.arbiter[target].level[streamer],
-             scoreboard.model.arbiter[target].level[waiter], grants, seen);
-    if (grants != expected) begin
-      fail($sformatf("grants at target %0d ran %s, expected %s", target, grants, expected));
-    end
+    stream_group(target, streamer, bursts, 4, offset, grants);
+    seen = longest_run(grants, streamer, waiter);
     if (seen != longest) begin
       fail($sformatf("master %0d had %0d consecutive grants at target %0d while master %0d waited, expected %0d",
                      streamer, seen, target, waiter, longest));
@@ -2273,6 +2297,7 @@ module cx_tb;
     int    from;
     int    first;
     int    count;
+    int    bursts[4];
     string grants;
     string runs;
 
@@ -2334,6 +2359,55 @@ module cx_tb;
     if (count >= 0 && count < 3) begin
       fail($sformatf("grants at target 3 ran %s, too few runs to check", grants));
     end
+
+    // A master's own grant is not counted as waiting, so a level 0 master
+    // with a short limit is forced once after each burst of level 3, and is
+    // not repeated past level 3, with repeats on and off
+    set_master(0, 0, 10);
+    set_master(1, 3, 255);
+    config_taken();
+    bursts = '{6, 6, 0, 0};
+    stream_group(0, 1, bursts, 16, 'h400, grants, 16);
+    set_burst_cap(0);
+    config_taken();
+    stream_group(2, 1, bursts, 16, 'h400, grants, 16);
+
+    // A master left out by the cap joins the round that starts then, and is
+    // served in it ahead of the slot for the level below, which requests
+    // from the third burst on
+    set_burst_cap(2);
+    set_master(0, 3, 255);
+    set_master(1, 3, 255);
+    set_master(2, 0, 255);
+    config_taken();
+    bursts = '{6, 6, 3, 0};
+    stream_group(1, 0, bursts, 16, 'hC00, grants, 0, 2, 3);
+
+    // A level 3 master granted alone has begun a round whose slot is still
+    // pending when the others start to request, so level 0 goes first
+    set_burst_cap(2);
+    set_master(2, 3, 255);
+    set_master(3, 0, 255);
+    config_taken();
+    bursts = '{6, 4, 4, 4};
+    stream_group(0, 0, bursts, 4, 'hC00, grants);
+    for (int i = 0; i < grants.len() && grants[i] != "3"; i++) begin
+      if (grants[i] != "0") begin
+        fail($sformatf("grants at target 0 ran %s, expected the pending slot of master 3 ahead of masters 1 and 2",
+                       grants));
+        break;
+      end
+    end
+    set_master(2, 0, 255);
+    set_master(3, 0, 255);
+
+    // Forced grants inside rounds at a cap of 1
+    set_burst_cap(1);
+    set_master(1, 3, 10);
+    config_taken();
+    bursts = '{6, 6, 6, 0};
+    stream_group(2, 0, bursts, 16, 'hC00, grants, 16);
+    set_burst_cap(4);
 
     for (int m = 0; m < 4; m++) begin
       set_master(m, 0, 64);
