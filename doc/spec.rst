@@ -445,7 +445,7 @@ routed, after the ECO stage     61.3%     global-route repair, antenna cells, EC
 ---------
 
 The core is cut into four horizontal lanes, one for each master, in port order from the north.
-Each lane is 1,320 / 4 = 330 um high.
+Each lane is a quarter of the core height, 1,530.90 / 4 = 382.7 um (330 um at the planned core height of 1,320 um).
 Each lane holds its master's two macros at its west end, 150 um from the west core edge.
 The PWB macro is at the top of the lane in R0 with its pins facing south.
 The completion buffer is below it in MX with its pins facing north.
@@ -496,6 +496,13 @@ The back end strip holds the back ends and the four target completion buffers.
 With the arbiters, which the planning estimate counts with the back ends, these come to about 150,000 um2 of cells after scan, or about 45% of the strip's 250 x 1,320 um.
 The front end region of each lane is about 1,056 x 330 um and holds about 200,000 um2 of cells after scan, or about 57%.
 The control slave sits at the north end of the crossbar column, under the AHB pins.
+
+As built, the flow places some registers by query before global placement, and the placer places the rest.
+The registers that take or drive the east and north ports and ``bp_phase`` are placed on the free sites nearest their pins.
+The gate and register that take each SRAM data output are placed in the channel under the output pin.
+The west port registers are left to the placer, which in run r6 put 911 of 1,348 within 200 um of the west edge, 253 in the macro region and 184 east of it.
+Held at their pins as well, they and the SRAM input drivers overflowed global routing over the macros (runs p12 and p14 in the run records).
+The SRAM channels are open to other logic.
 
 6.4 Pins
 --------

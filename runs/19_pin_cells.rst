@@ -50,6 +50,10 @@ p11    all, the channels kept free           8.29         -0.343 / -3.9 ns    55
 p13    all but the west ports, channels      7.75         stopped             --
        kept free
 p12    all, the channels open                7.33         -0.100 / -1.7 ns    55.3%
+p14    ports on every edge and SRAM read     7.13         -0.105 / -1.3 ns    55.2%
+       data cells, the channels open
+r6     ports on the east and north edges     6.77         -0.138 / -1.2 ns    55.2%
+       and SRAM read data cells
 =====  ====================================  ===========  ==================  =========
 
 Keeping the SRAM channels free of every other cell during global placement
@@ -73,3 +77,30 @@ link buffer's select logic, whose fanout reaches every bit of the head and
 spare registers. After the stock clock tree its slack is -0.261 ns, with
 3.17 ns of clock latency at the reference register and 2.95 ns at the
 capture register, so 0.21 ns of the path is the 5% derate on the tree.
+
+Global routing on the stock clock tree then decided what stays:
+
+=====  ============  ====================  ===============  ==================
+Run    CTS WNS (ns)  Global route wire     Overflow         GRT WNS / TNS
+=====  ============  ====================  ===============  ==================
+r4     -0.057        11.24 m               0                -0.364 / -27.6 ns
+p11    -0.453        15.33 m               41,660 (failed)  --
+p12    -0.261        13.80 m               28,328 (failed)  --
+p14    -0.461        12.10 m               215 (failed)     --
+r6     -0.381        11.47 m               0                -0.237 / -11.1 ns
+=====  ============  ====================  ===============  ==================
+
+Held at their pins, the drivers of the SRAM inputs (about 200 tie cells for
+each macro's mask and test pins, the data and address drivers) crowd the
+channels and their mouths, and they made most of the overflow of p12 (p12
+against p14). The west port registers held at their pins add 0.4 m of wire
+and still overflowed on 215 edges (p14 against r6). The committed flow
+(commit 957852c) therefore places only the east and north port registers
+and the SRAM read data cells, as run r6 (record 21) does. With it the
+longest east pin-to-register distance is 90 um against 2,218 um in r4, and
+the farthest SRAM data output load 17 um after placement and 43 um after
+global routing, with no SRAM output into a buffer. The west port registers
+stay where the placer puts them (longest 1,652 um, ``mst3_req_addr[31]``
+into ``u_front_3.head[111]``), which leaves finding R30 open on the west
+edge. Spreading the west registers over the 150 um strip, instead of
+packing them against the edge, is the next thing to try there.

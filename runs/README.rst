@@ -23,11 +23,20 @@ p06    81da8a9         place   -2.009    -910.0       0.000     --    --        
 p07    f9bbbf5 [2]_    place   -1.660    -960.9       0.000     --    --        --   3065.3 x 1530.9      55.7%
 p08    2014d27 [2]_    place   -1.264    -1,039.4     0.000     --    --        --   3065.3 x 1530.9      55.7%
 p09    61e9116         place   -0.612    -63.0        0.000     --    --        --   not kept             55.5%
+p10    e702ebb [3]_    place   -0.142    -4.4         0.000     --    --        --   3081.1 x 1553.6      55.6%
+p11    e702ebb [3]_    place   -0.343    -3.9         0.000     --    --        --   3081.1 x 1553.6      55.6%
+p12    5ec1c9a [3]_    place   -0.100    -1.7         0.000     --    --        --   3081.1 x 1553.6      55.3%
+p13    5ec1c9a [3]_    place   --        --           --        --    --        --   3081.1 x 1553.6      --
+p14    5ec1c9a [3]_    place   -0.105    -1.3         0.000     --    --        --   3081.1 x 1553.6      55.2%
 =====  ==============  ======  ========  ===========  ========  ====  ========  ===  ===================  =====
 
 A dash marks a figure that the run did not produce. p00 was stopped in
 ``repair_design``, p01 placed without setup repair, and p05 was stopped in
 ``repair_timing`` on a legal placement.
+
+.. [3] Port registers and SRAM pin cells placed at their pins before global
+   placement, in the variants of record 19. p11, p12 and p14 went on to
+   global routing, which overflowed (record 19), and p13 was stopped.
 
 .. [2] Synthesized without ABC's buffering (commit b8fb372), 76,732 cells.
 
@@ -64,6 +73,11 @@ r4     global route  -0.364    -27.6     met      0         --           61.2%
 r4     eco           -0.264    -4.1      met      0         0            61.3%
 r5     cts           -0.230    -0.6      met      --        --           60.4%
 r5     global route  -0.768    -88.1     met      0         --           61.1%
+c02    cts           -0.114    -0.7      met      --        --           58.6%
+c02    global route  -0.676    -49.4     met      0         --           58.9%
+r6     place         -0.138    -1.2      --       --        --           55.2%
+r6     cts           -0.381    -0.9      met      --        --           60.7%
+r6     global route  -0.237    -11.1     -0.008   0         --           61.3%
 =====  ============  ========  ========  =======  ========  ===========  ======
 
 Run r2 used a channel of 80 um between the SRAMs of a lane and stopped at
@@ -79,7 +93,10 @@ corner wire capacitance of record 15, and its row gives
 ``signoff run --only timing``. Run r4 is ``make signoff`` from a clean
 checkout (record 16), and its eco row gives the whole sign-off run.
 Run r5 widens the SRAM channel to 120 um and stopped after detailed
-routing (record 17).
+routing (record 17). Run c02 is the clock tree built from the floorplan on
+the placed database of r4 (record 20). Run r6 is ``make signoff`` from a
+clean checkout of RTL 5ec1c9a with the east port registers and the SRAM read
+data cells placed at their pins (records 19 and 21).
 
 Synthesis runs
 --------------
@@ -121,6 +138,10 @@ Record                                Decision
 ``15_eco_parasitics_r3f.rst``         corner wire capacitance and estimates for the ECO's new nets
 ``16_signoff_r4.rst``                 make signoff from a clean checkout, the sign-off run and own checks
 ``17_channel_r5.rst``                 a 120 um SRAM channel removes the channel detours, to detailed route
+``18_lvs_short.rst``                  the LVS short is two Via1 cuts at the minimum spacing, merged by the check
+``19_pin_cells.rst``                  east port registers and SRAM read data cells placed at their pins
+``20_clock_tree_c02.rst``             a clock tree built from the floorplan, not kept
+``21_closure_r6.rst``                 make signoff from a clean checkout with the pin cells and the LVS fix
 ====================================  ============================================================
 
 ``p08_placement_density.png`` is the placement density of p08 after
