@@ -36,3 +36,65 @@ are the link buffers' select logic behind ``tgt*_cpl_valid`` and
 ``mst*_req_valid`` (east input setup -0.235 ns, west -0.083 ns), which pay
 about 0.3 ns of derate on the 3 ns clock tree and carry hold cells, because
 the inputs' minimum delay is 0 ns.
+
+Detailed routing and the ECO stage
+----------------------------------
+
+Detailed routing with the 0.23 um cut spacing for different nets took 83
+minutes (r4: 70 without it) and ended with no violation of the router's
+rules, 9,481,782 um of wire and 855,728 vias. Antenna repair found 141 nets,
+then 13, then 1, and the third round left none::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 9481782 um.
+    [INFO ANT-0002] Found 0 net violations.
+
+The ECO stage read the extracted parasitics with the corner scaling and the
+SDC after them. Before its repair it reported -0.683 ns (TNS -43.8 ns) and
+hold at -0.126 ns, against -0.827 ns (TNS -25.7 ns) and -0.071 ns on r4's
+routed database read the same way. Setup repair left 4 endpoints at
+-0.076 ns by its own estimate, and hold repair met hold with 108 buffers::
+
+    final |  0 |  129 |  60 |  0 |  54 | +0.1% | -0.076 | -1225.2 | -0.1 |  4 | error_record\[101\]_reg/D
+    [INFO RSZ-0032] Inserted 108 hold buffers.
+    ECO: 2334 nets to route again
+
+The picture ``r6_lane2_channel.png`` shows the routed SRAM channel of lane
+2, between the two macros of front end 2, with its Metal3 wires running
+east and west along the channel. The detoured nets of records 16 and 17
+were counted from a DEF with a scratch script that is no longer kept, and
+they were not counted in r6.
+
+Result at finish
+----------------
+
+The finish stage extracted the final database and read the SDC after the
+SPEF, as sign-off does (on r4's database it gives sign-off's -0.264 ns and
+TNS -4.082 ns exactly). At the slow corner it reports:
+
+=============================  ==================  ==================
+Figure                         r4, final           r6, final
+=============================  ==================  ==================
+setup WNS / TNS                -0.264 / -4.08 ns   -0.263 / -4.77 ns
+hold, slow corner              met                 met
+west input setup               -0.264 ns           -0.006 ns
+east input setup               -0.085 ns           -0.006 ns
+hold cells on port paths       905                 686
+longest east pin to register   2,218 um            90 um
+SRAM data outputs into buffer  105                 0
+farthest SRAM data output      350 um              43 um
+utilization                    61.3%               61.4%
+=============================  ==================  ==================
+
+The worst path is now inside target back end 0, from
+``u_back_0.u_tag_table.state[1]_reg`` to
+``u_back_0.u_monitor.tag_waited_reg``. ``make utilization`` passes on the
+r6 databases (46.0% at the floorplan, sides 0.500; 55.2%, 60.7%, 61.3% and
+61.4% after placement, the tree, routing and finish).
+
+Not run in this session: the sign-off run of r6 (``make signoff`` was
+writing the views when the session ended), its hand-off views and their
+checks, the fast-corner hold of the final database, and the project's own
+checks on it other than the utilization check. A ``signoff run --only lvs``
+on r6's GDS was started at the end of the session, and its result is not in
+this record.

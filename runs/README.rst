@@ -78,6 +78,7 @@ c02    global route  -0.676    -49.4     met      0         --           58.9%
 r6     place         -0.138    -1.2      --       --        --           55.2%
 r6     cts           -0.381    -0.9      met      --        --           60.7%
 r6     global route  -0.237    -11.1     -0.008   0         --           61.3%
+r6     eco           -0.263    -4.8      met      0         0            61.4%
 =====  ============  ========  ========  =======  ========  ===========  ======
 
 Run r2 used a channel of 80 um between the SRAMs of a lane and stopped at
@@ -96,7 +97,9 @@ Run r5 widens the SRAM channel to 120 um and stopped after detailed
 routing (record 17). Run c02 is the clock tree built from the floorplan on
 the placed database of r4 (record 20). Run r6 is ``make signoff`` from a
 clean checkout of RTL 5ec1c9a with the east port registers and the SRAM read
-data cells placed at their pins (records 19 and 21).
+data cells placed at their pins (records 19 and 21). Its eco row gives the
+flow's own figure at finish, from the extracted wires, since its sign-off
+run has not run.
 
 Synthesis runs
 --------------
@@ -146,8 +149,10 @@ Record                                Decision
 
 ``p08_placement_density.png`` is the placement density of p08 after
 detailed placement, in 40 um bins, with the eight SRAMs at the west edge and
-the pins on all four sides. ``r3_layout.png`` and ``r4_layout.png`` are the
-routed blocks of r3 and r4 without their supply nets. The die of both is
+the pins on all four sides. ``r3_layout.png``, ``r4_layout.png`` and
+``r6_layout.png`` are the routed blocks of r3, r4 and r6 without their supply
+nets. ``r6_placement_density.png`` is the placement density of r6, and
+``r6_lane2_channel.png`` the routed SRAM channel of lane 2 in r6. The die of both is
 3,081.12 x 1,553.58 um, fixed at RTL freeze, and its floorplan counted 46.0% (51.0% with scan flops).
 
 ``signoff.csv`` holds the main figures of the whole sign-off run of r4. It

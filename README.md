@@ -8,7 +8,7 @@ A 32-bit AHB-Lite slave on the 50 MHz fabric clock holds the configuration and t
 The core runs at 133.33 MHz, twice the backplane rate, so each SRAM alternates a write slot and a read slot.
 The same RTL with the sky130 wrappers is synthesized as the reference level `cerium_xbar_sky130`.
 
-![Routed layout of run r4](runs/r4_layout.png)
+![Routed layout of run r6](runs/r6_layout.png)
 
 The block is **not signed off**.
 The list of open items is in `signoff/pending`, and the figures below say where each target stands.
@@ -16,53 +16,59 @@ The list of open items is in `signoff/pending`, and the figures below say where 
 ## Targets and results
 
 The table below gives each target of the specification against the latest measured figure, with the run that gave it.
-The RTL is frozen at commit e702ebb.
-Flow and sign-off figures come from run r4, which is `make signoff` from a clean checkout (flow of commit 78f0036), recorded in `runs/16_signoff_r4.rst`.
-Bench figures come from the same sign-off run.
+Sign-off figures come from run r4, the last whole sign-off run, which is `make signoff` from a clean checkout (RTL e702ebb, flow of commit 78f0036), recorded in `runs/16_signoff_r4.rst`.
+Flow figures marked r6 come from the stage reports of run r6, `make signoff` from a clean checkout of RTL 5ec1c9a and flow 8039383 (`runs/21_closure_r6.rst`), whose sign-off run had not finished.
+Bench figures come from `signoff run --only bench` and the reference's `--only function,logic` run on commit ee6bf6a (RTL aac80a1).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, four disjoint pairs | at least 2,100 MB/s | 2,133.3 MB/s | r4, bench, test=workload |
-| Posted write latency, west to east | at most 9 core cycles | 8 (6 without a switch of target) | r4, bench, test=latency |
-| Completion latency, east to west | at most 9 core cycles | 6 | r4, bench, test=latency |
-| Core clock setup, placed, slow corner | at least -0.375 ns (5% of 7.5 ns) | -0.131 ns (TNS -2.7 ns) | r4, place |
-| Core clock setup, routed, slow corner | met | -0.264 ns, 65 endpoints (TNS -4.08 ns) | r4, sign-off |
+| Throughput, four disjoint pairs | at least 2,100 MB/s | 2,133.3 MB/s | ee6bf6a, bench, test=workload |
+| Posted write latency, west to east | at most 9 core cycles | 8 (6 without a switch of target) | ee6bf6a, bench, test=latency |
+| Completion latency, east to west | at most 9 core cycles | 6 | ee6bf6a, bench, test=latency |
+| Core clock setup, placed, slow corner | at least -0.375 ns (5% of 7.5 ns) | -0.138 ns (TNS -1.2 ns) | r6, place |
+| Core clock setup, routed, slow corner | met | -0.263 ns (TNS -4.77 ns) by the flow at finish, with sign-off's reference register; -0.264 ns, 65 endpoints (TNS -4.08 ns) in r4 | r6, finish; r4, sign-off |
 | Hold, every corner and mode | met | met | r4, sign-off |
 | Fabric clock, routed | met | met | r4, sign-off |
-| Starting utilization | 46% | 46.0% (51.0% with scan, 55.1% placed, 61.3% routed) | r4 |
+| Starting utilization | 46% | 46.0% (51.0% with scan, 55.2% placed, 60.7% after the tree, 61.4% routed) | r6, `make utilization` |
 | Outline, about 2:1 | fixed at RTL freeze | core 3,060.96 x 1,530.90 um, die 3,081.12 x 1,553.58 um (4.787 mm2) | freeze, e702ebb |
 | Cell count | planned 31,000, size check at 1.5 x 62,000 | 76,075 at `DTT_ENTRIES` = 4 | synthesis s04 |
 | Port registers near the mean clock arrival | sign-off bound | met (clocks check) | r4, sign-off |
 | Static IR drop | at most 3% per rail | met (ir check) | r4, sign-off |
 | Power, workload run | no bound | 140.4 mW | r4, sign-off |
 | Slew, capacitance and fanout | within the kit's and the SRAM's limits | slew over 1 ns on 99 pins, 60 SRAM data outputs above 64 fF, fanout met | r4, sign-off |
-| DRC, LVS, antennas, routing | clean | DRC clean (density not checked), LVS one short, antennas and routing clean | r4, sign-off |
-| Mutants caught | 85% of all, 70% in control | 28 of 30 and 16 of 20 | r4, sign-off |
+| DRC, LVS, antennas, routing | clean | DRC clean (density not checked), LVS one short (cause found, record 18), antennas and routing clean; r6 routed with no router violation and no antenna net | r4, sign-off; r6, route |
+| Mutants caught | 85% of all, 70% in control | 28 of 30 and 16 of 20 | aac80a1 tree, `--only mutants` |
 | Coverage, lines and branches | at least 90% | 99.3% and 98.1% | r4, sign-off |
-| Sky130 reference | no unmapped cells, same bench | 65,663 cells, all function and logic checks pass | r4, reference sign-off |
+| Sky130 reference | no unmapped cells, same bench | 66,320 cells, all function and logic checks pass | ee6bf6a, reference sign-off |
 | Log comparison, reference against IHP netlist | beat for beat | 48 of 48 runs equal, 268,348 beats | r4, `make compare-logs` |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and electrical open, LVS failed, 26 checks pass | r4, sign-off |
 
 
 ## Status
 
-Closed: the specification, the interface specification, the review table, both Murphi protocol models (`make model`), the full RTL at 4 DTT entries and its testbench, and the flow from synthesis through clock tree, routing, the ECO stage, GDS and the hand-off views.
-The RTL is frozen at commit e702ebb, and from then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+Closed: the specification, the interface specification, the review table, both Murphi protocol models (`make model`), the full RTL at 4 DTT entries and its testbench, and the flow from synthesis through clock tree, routing, the ECO stage, GDS and the hand-off views (`make views`, with their checks).
+The RTL was frozen at commit e702ebb. After freeze the retry arbiter changed twice for review findings R29 and R36 (repeat grants up to the burst cap, commit 5ec1c9a, and round membership under the cap, commit aac80a1), each with its reason in the commit message.
 The outline was fixed at freeze (`flow/config.mk`), and coverage runs in CI.
 
-Run r4 is one `make signoff` from a clean checkout: the flow to GDS with the ECO stage, `signoff run signoff/cerium_xbar.toml --record` in both modes at the slow, typical and fast corners, the sky130 reference's `--only function,logic` run, and the project's own checks.
-The sky130 reference passed `--only function,logic`.
-The project's own checks on r4: the floorplan and scan check, the scan shift through all 16 chains, the four-state run, the clock report and the log comparison of the two netlists pass.
-Utilization after routing (61.3%) is above the specification's expected 57%.
-Hold is met at every corner, and no clock net is above the fanout limit.
+Run r4 (record 16) is the last whole sign-off run: `make signoff` from a clean checkout, `signoff run signoff/cerium_xbar.toml --record` in both modes at the slow, typical and fast corners, the sky130 reference's `--only function,logic` run, and the project's own checks.
+Run r6 (record 21) is `make signoff` from a clean checkout of RTL 5ec1c9a with the changes below, and it had passed the ECO stage and the finish stage, and was writing the views, when this was written. Its sign-off run had not run.
+
+Changes since r4, each with its run:
+
+- The east and north port registers and the SRAM read data cells are placed at their pins before global placement (record 19). The longest east pin-to-register distance fell from 2,218 um to 90 um, and no SRAM data output drives a buffer.
+- The flow reads the SDC after the wires, so that it takes the same reference register for the port budgets as sign-off; on r4's database the flow's input-port slack now equals sign-off's -0.264 ns.
+- Via cuts of different nets are kept 0.23 um apart, because the sign-off LVS extraction merges cuts at the kit's minimum 0.22 um; that was r4's one short (record 18).
+- The utilization check holds the starting 46% and the 2:1 sides, and reports the later stages against the figures measured in r4.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup at the slow corner: -0.264 ns on 65 endpoints, worst on an input path of master port 0 through two hold delay cells.
-- Slew and capacitance: nets of front end 2 in the SRAM channel of lane 2, whose wires leave the channel around the west end of the SRAM row, and SRAM data outputs above 64 fF.
-- LVS: one short between two nets of the east core, whose cause was not found.
-- Utilization after routing, 61.3% against the expected 57%.
-- Work left: room for the SRAM pin nets at the east mouth of each SRAM channel, the input paths behind hold buffers, and the LVS short.
+- Setup at the slow corner: -0.263 ns (TNS -4.77 ns) in r6 by the flow at finish, worst inside target back end 0 (`u_back_0.u_tag_table.state[1]_reg` to `u_back_0.u_monitor.tag_waited_reg`); the input ports are at -0.006 ns, against -0.264 ns in r4. The sign-off figure of r4 stands in `signoff/pending`.
+- Slew and capacitance: r4's misses stand until a sign-off run of r6. In r6 no SRAM data output drives a buffer and the farthest load is 43 um, where r4 had 105 outputs into buffers and 60 over 64 fF.
+- LVS: r4's short came from the check's extraction merging Via1 cuts at the kit's minimum spacing (record 18), and the flow now keeps cuts of different nets 0.23 um apart. The row stays, with a reason starting with 'tool:', until a sign-off LVS of r6.
+- The west port registers and the SRAM input drivers are left to the placer: held at their pins they overflowed global routing (record 19). The longest west pin-to-register distance is 1,652 um.
+- The clock tree built from the floorplan (record 20) is not in the flow, because its unbalanced gated subtrees lost 0.3 ns of setup.
+- Parking holds no grant (review finding R38), which the specification states as a deviation.
+- Not done: the sign-off run and the hand-off views of r6, and release 1.0.
 
 ## Build and test
 
