@@ -95,6 +95,9 @@ r6 databases (46.0% at the floorplan, sides 0.500; 55.2%, 60.7%, 61.3% and
 Not run in this session: the sign-off run of r6 (``make signoff`` was
 writing the views when the session ended), its hand-off views and their
 checks, the fast-corner hold of the final database, and the project's own
-checks on it other than the utilization check. A ``signoff run --only lvs``
-on r6's GDS was started at the end of the session, and its result is not in
-this record.
+checks on it other than the utilization check. ``signoff run --only lvs`` on r6's GDS passed every LVS item, with no
+short, in 758 s on one core. It failed only on its pending row, which
+names a short that no longer occurs, so the row is removed::
+
+    FAIL  lvs          10 of 11 items passed, 758 s
+            fail pending/*: nothing fails under the pending row cerium_xbar:lvs: remove the row

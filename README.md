@@ -36,7 +36,7 @@ Bench figures come from `signoff run --only bench` and the reference's `--only f
 | Static IR drop | at most 3% per rail | met (ir check) | r4, sign-off |
 | Power, workload run | no bound | 140.4 mW | r4, sign-off |
 | Slew, capacitance and fanout | within the kit's and the SRAM's limits | slew over 1 ns on 99 pins, 60 SRAM data outputs above 64 fF, fanout met | r4, sign-off |
-| DRC, LVS, antennas, routing | clean | DRC clean (density not checked), LVS one short (cause found, record 18), antennas and routing clean; r6 routed with no router violation and no antenna net | r4, sign-off; r6, route |
+| DRC, LVS, antennas, routing | clean | DRC clean (density not checked), LVS one short (cause found, record 18), antennas and routing clean; r6: LVS clean, no router violation, no antenna net | r4, sign-off; r6, `--only lvs` and route |
 | Mutants caught | 85% of all, 70% in control | 28 of 30 and 16 of 20 | aac80a1 tree, `--only mutants` |
 | Coverage, lines and branches | at least 90% | 99.3% and 98.1% | r4, sign-off |
 | Sky130 reference | no unmapped cells, same bench | 66,320 cells, all function and logic checks pass | ee6bf6a, reference sign-off |
@@ -57,14 +57,13 @@ Changes since r4, each with its run:
 
 - The east and north port registers and the SRAM read data cells are placed at their pins before global placement (record 19). The longest east pin-to-register distance fell from 2,218 um to 90 um, and no SRAM data output drives a buffer.
 - The flow reads the SDC after the wires, so that it takes the same reference register for the port budgets as sign-off; on r4's database the flow's input-port slack now equals sign-off's -0.264 ns.
-- Via cuts of different nets are kept 0.23 um apart, because the sign-off LVS extraction merges cuts at the kit's minimum 0.22 um; that was r4's one short (record 18).
+- Via cuts of different nets are kept 0.23 um apart, because the sign-off LVS extraction merges cuts at the kit's minimum 0.22 um; that was r4's one short (record 18). `signoff run --only lvs` on r6's GDS passes with no short.
 - The utilization check holds the starting 46% and the 2:1 sides, and reports the later stages against the figures measured in r4.
 
 Open, each listed in `signoff/pending` with its figure:
 
 - Setup at the slow corner: -0.263 ns (TNS -4.77 ns) in r6 by the flow at finish, worst inside target back end 0 (`u_back_0.u_tag_table.state[1]_reg` to `u_back_0.u_monitor.tag_waited_reg`); the input ports are at -0.006 ns, against -0.264 ns in r4. The sign-off figure of r4 stands in `signoff/pending`.
 - Slew and capacitance: r4's misses stand until a sign-off run of r6. In r6 no SRAM data output drives a buffer and the farthest load is 43 um, where r4 had 105 outputs into buffers and 60 over 64 fF.
-- LVS: r4's short came from the check's extraction merging Via1 cuts at the kit's minimum spacing (record 18), and the flow now keeps cuts of different nets 0.23 um apart. The row stays, with a reason starting with 'tool:', until a sign-off LVS of r6.
 - The west port registers and the SRAM input drivers are left to the placer: held at their pins they overflowed global routing (record 19). The longest west pin-to-register distance is 1,652 um.
 - The clock tree built from the floorplan (record 20) is not in the flow, because its unbalanced gated subtrees lost 0.3 ns of setup.
 - Parking holds no grant (review finding R38), which the specification states as a deviation.
