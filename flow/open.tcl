@@ -111,7 +111,11 @@ proc save_checkpoint {name} {
 # leaves alone, so the analysis is lifted for the electrical repair and for
 # hold repair (the shift paths between chained flops then get hold buffers
 # too), and held for setup repair. The two smallest buffers stay out of setup
-# repair, which strung dozens of them on nets across the die.
+# repair, which strung dozens of them on nets across the die. Hold repair
+# keeps the setup slack of every pin that it delays. Allowed to spend it, it
+# put seven delay cells on one path of the posted-write slots, whose gated
+# clocks arrive 0.75 ns before the front end's other registers at the fast
+# corner, and setup fell from 0.0 to -1.571 ns after the tree.
 proc hold_mode_pins {held} {
     foreach port {scan_en test_mode} {
         if {$held} {
@@ -132,7 +136,7 @@ proc repair_setup_and_hold {} {
     unset_dont_use $::env(REPEATER_DONT_USE)
 
     hold_mode_pins 0
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     hold_mode_pins 1
 }
 
