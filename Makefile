@@ -29,7 +29,7 @@ export CORE_WIDTH CORE_HEIGHT DIE_MARGIN MACRO_WEST_GAP MACRO_CHANNEL
 export MACRO_BACK_GAP MACRO_HALO_X MACRO_HALO_Y PIN_ORDER SCAN_CHAINS ROUTING_LAYERS
 export PLACE_DENSITY TIMING_DRIVEN REPEATER_DONT_USE
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_WIRE_LAYER HOLD_MARGIN
-export FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
+export FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS ECO_SLEW_MARGIN ECO_DRIVE_BUFFER
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -56,8 +56,10 @@ inputs_global_route = $(BUILD)/cts.odb $(SDC_FILES) flow/open.tcl flow/pin_cells
 settings_global_route = HOLD_MARGIN REPEATER_DONT_USE ANTENNA_CELL
 inputs_route        = $(BUILD)/global_route.odb $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/route.tcl
 settings_route      = FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
-inputs_eco          = $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/eco.tcl
-settings_eco        = HOLD_MARGIN REPEATER_DONT_USE FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
+inputs_eco_1        = $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/eco.tcl
+settings_eco_1      = HOLD_MARGIN ECO_SLEW_MARGIN ECO_DRIVE_BUFFER REPEATER_DONT_USE FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
+inputs_eco          = $(BUILD)/eco_1.odb $(BUILD)/eco_1.spef $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/eco.tcl
+settings_eco        = $(settings_eco_1)
 inputs_finish       = $(BUILD)/eco.odb $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/finish.tcl
 settings_finish     = FILL_CELLS
 
@@ -73,7 +75,8 @@ $(BUILD)/stamps/place.sha:        | $(BUILD)/global_place.odb
 $(BUILD)/stamps/cts.sha:          | $(BUILD)/place.odb $(FAST_MACRO_LIBS)
 $(BUILD)/stamps/global_route.sha: | $(BUILD)/cts.odb
 $(BUILD)/stamps/route.sha:        | $(BUILD)/global_route.odb
-$(BUILD)/stamps/eco.sha:          | $(BUILD)/route.odb $(BUILD)/route.spef
+$(BUILD)/stamps/eco_1.sha:        | $(BUILD)/route.odb $(BUILD)/route.spef
+$(BUILD)/stamps/eco.sha:          | $(BUILD)/eco_1.odb $(BUILD)/eco_1.spef
 $(BUILD)/stamps/finish.sha:       | $(BUILD)/eco.odb
 
 FORCE:
@@ -117,10 +120,18 @@ $(BUILD)/route.odb: $(BUILD)/stamps/route.sha
 	$(call run,$(OPENROAD) flow/route.tcl,route)
 
 $(BUILD)/route.spef: $(BUILD)/route.odb flow/extract.tcl
-	$(call run,$(OPENROAD) flow/extract.tcl,extract)
+	STAGE=route $(call run,$(OPENROAD) flow/extract.tcl,extract)
+
+# Two ECO rounds, each on the extracted wires of the database before it. The
+# second sees the rerouted nets of the first as routed.
+$(BUILD)/eco_1.odb: $(BUILD)/stamps/eco_1.sha
+	ECO_FROM=route ECO_TO=eco_1 $(call run,$(OPENROAD) flow/eco.tcl,eco_1)
+
+$(BUILD)/eco_1.spef: $(BUILD)/eco_1.odb flow/extract.tcl
+	STAGE=eco_1 $(call run,$(OPENROAD) flow/extract.tcl,extract_eco_1)
 
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco.sha
-	$(call run,$(OPENROAD) flow/eco.tcl,eco)
+	ECO_FROM=eco_1 ECO_TO=eco $(call run,$(OPENROAD) flow/eco.tcl,eco)
 
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.sha
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)

@@ -87,3 +87,9 @@ HOLD_MARGIN          = 0.05
 FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ANTENNA_CELL         = sg13g2_antennanp
 ROUTE_ITERATIONS     = 64
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+ECO_SLEW_MARGIN      = 10
+ECO_DRIVE_BUFFER     = sg13g2_buf_8

@@ -3,7 +3,9 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
-open_checkpoint route both $build/route.spef
+set from $::env(ECO_FROM)
+set to   $::env(ECO_TO)
+open_checkpoint $from both $build/$from.spef
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -34,26 +36,86 @@ global_route -start_incremental
 # after the fill is taken out, because repair stops on a net changed since
 # the last estimate (EST-0104).
 estimate_parasitics -placement
-read_corner_spef $build/route.spef both
-report_stage_timing eco_before
+read_corner_spef $build/$from.spef both
+report_stage_timing ${to}_before
 
 # Electrical, setup and hold repair. Setup repair removes no buffers here:
 # incremental global routing stopped on joining the routes of a removed
-# buffer's two nets (GRT-0703).
+# buffer's two nets (GRT-0703). It inserts none either, because on the
+# extracted wires it strung 24 buffers in a row on one path of run r6 and
+# lost 0.19 ns there once the path was routed.
+set margin $::env(ECO_SLEW_MARGIN)
 hold_mode_pins 0
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin $margin -cap_margin $margin
 hold_mode_pins 1
 
 set_dont_use $::env(REPEATER_DONT_USE)
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
 unset_dont_use $::env(REPEATER_DONT_USE)
 
+# Hold is repaired at the cost of setup only where no pin with setup slack to
+# spare is left on the path, because sign-off fails either alike
 hold_mode_pins 0
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {[lindex [clock_slack clk_core min] 0] < 0 || [lindex [clock_slack clk_fabric min] 0] < 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+}
 hold_mode_pins 1
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance left after repair
+# ----------------------------------------------------------------------------
+# repair_design judges a net by its Steiner tree, so a net that the router
+# took the long way round, or that still reaches a diode placed for its old
+# route, keeps its violation. Such a net loses its diodes, or failing that
+# gets a strong buffer after its driver, and is routed again.
+proc electrical_violators {} {
+    set nets {}
+    hold_mode_pins 0
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+    set report [utl::redirectStringEnd]
+    hold_mode_pins 1
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} {
+            set pin [get_ports $name]
+        }
+        set net [get_nets -of_objects $pin]
+        dict set nets [[sta::sta_to_db_net $net] getName] $net
+    }
+    return $nets
+}
+
+set rerouted {}
+set count 0
+dict for {name net} [electrical_violators] {
+    dict set rerouted $name [sta::sta_to_db_net $net]
+    set diodes {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[get_property $cell ref_name] eq $::env(ANTENNA_CELL)} {
+            lappend diodes [sta::sta_to_db_inst $cell]
+        }
+    }
+    if {[llength $diodes]} {
+        foreach diode $diodes {
+            odb::dbInst_destroy $diode
+        }
+        utl::report "ECO: $name loses [llength $diodes] diodes"
+    } else {
+        incr count
+        insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net $net \
+            -buffer_name ${to}_drive_$count -net_name ${to}_drive_net_$count
+        utl::report "ECO: $name gets a buffer after its driver"
+    }
+}
 detailed_placement
 
-set changed {}
+set changed $rerouted
 dict for {name state} [cell_states] {
     if {[dict exists $before $name] && [dict get $before $name] eq $state} {
         continue
@@ -77,6 +139,6 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # Detailed routing, antennas and fill, as in the route stage
 # ----------------------------------------------------------------------------
-route_and_fill eco
+route_and_fill $to
 
-save_checkpoint eco
+save_checkpoint $to
