@@ -53,6 +53,73 @@ set_dont_use $::env(REPEATER_DONT_USE)
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
 unset_dont_use $::env(REPEATER_DONT_USE)
 
+# ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+# Registers that still miss setup after sizing, and whose own launch paths
+# have time to spare, take their clock later. The error records behind their
+# gated clocks are the usual case, since the gates sit a level above their
+# registers. Each clock leaf net of such registers gets up to four buffers
+# after its driver, while every register on it keeps the added delay and
+# 0.2 ns more on its launch paths. Port registers keep their clock, because
+# their budgets count from the mean arrival at the port registers.
+set port_registers {}
+dict for {port cells} [port_cells $block 8 4] {
+    foreach inst [lindex $cells 3] {
+        dict set port_registers [$inst getName] 1
+    }
+}
+
+# Worst setup slack at the data pins and at the outputs of a leaf's sinks,
+# or nothing if a sink is not a plain register
+proc leaf_slacks {clock_pin} {
+    set late  1e9
+    set spare 1e9
+    set net [get_nets -of_objects [get_pins $clock_pin]]
+    foreach sink [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $sink]
+        set name [get_full_name $cell]
+        set data [get_pins -quiet $name/D]
+        set output [get_pins -quiet $name/Q]
+        if {![llength $data] || ![llength $output]} {
+            return {}
+        }
+        if {[dict exists $::port_registers [[sta::sta_to_db_inst $cell] getName]]} {
+            return {}
+        }
+        set late  [expr {min($late, [get_property $data slack_max])}]
+        set spare [expr {min($spare, [get_property $output slack_max])}]
+    }
+    return [list $late $spare]
+}
+
+set clock_pins {}
+foreach path [find_timing_paths -path_group clk_core -path_delay max -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max 0.0] {
+    set clock_pin [get_full_name [get_cells -of_objects [$path pin]]]/CLK
+    if {[llength [get_pins -quiet $clock_pin]]} {
+        set leaf [get_full_name [get_nets -of_objects [get_pins $clock_pin]]]
+        dict set clock_pins $leaf $clock_pin
+    }
+}
+set count 0
+dict for {leaf clock_pin} $clock_pins {
+    for {set step 0} {$step < 4} {incr step} {
+        set slacks [leaf_slacks $clock_pin]
+        if {![llength $slacks]} {
+            break
+        }
+        lassign $slacks late spare
+        if {$late >= 0 || $spare < 0.2 - $late} {
+            break
+        }
+        incr count
+        insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net [get_nets -of_objects [get_pins $clock_pin]] \
+            -buffer_name ${to}_skew_$count -net_name ${to}_skew_net_$count
+    }
+}
+utl::report "ECO: $count clock buffers for useful skew"
+
 # Hold is repaired at the cost of setup only where no pin with setup slack to
 # spare is left on the path, because sign-off fails either alike
 hold_mode_pins 0
