@@ -134,8 +134,9 @@ hold_mode_pins 1
 # ----------------------------------------------------------------------------
 # repair_design judges a net by its Steiner tree, so a net that the router
 # took the long way round, or that still reaches a diode placed for its old
-# route, keeps its violation. Such a net loses its diodes, or failing that
-# gets a strong buffer after its driver, and is routed again.
+# route, keeps its violation. Such a net gets a strong buffer after its
+# driver and is routed again. Its diodes stay, because destroying them during
+# incremental routing crashed the next antenna repair.
 proc electrical_violators {} {
     set nets {}
     hold_mode_pins 0
@@ -161,24 +162,10 @@ set rerouted {}
 set count 0
 dict for {name net} [electrical_violators] {
     dict set rerouted $name [sta::sta_to_db_net $net]
-    set diodes {}
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-        set cell [get_cells -of_objects $load]
-        if {[get_property $cell ref_name] eq $::env(ANTENNA_CELL)} {
-            lappend diodes [sta::sta_to_db_inst $cell]
-        }
-    }
-    if {[llength $diodes]} {
-        foreach diode $diodes {
-            odb::dbInst_destroy $diode
-        }
-        utl::report "ECO: $name loses [llength $diodes] diodes"
-    } else {
-        incr count
-        insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net $net \
-            -buffer_name ${to}_drive_$count -net_name ${to}_drive_net_$count
-        utl::report "ECO: $name gets a buffer after its driver"
-    }
+    incr count
+    insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net $net \
+        -buffer_name ${to}_drive_$count -net_name ${to}_drive_net_$count
+    utl::report "ECO: $name gets a buffer after its driver"
 }
 detailed_placement
 
