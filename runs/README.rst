@@ -78,7 +78,11 @@ c02    global route  -0.676    -49.4     met      0         --           58.9%
 r6     place         -0.138    -1.2      --       --        --           55.2%
 r6     cts           -0.381    -0.9      met      --        --           60.7%
 r6     global route  -0.237    -11.1     -0.008   0         --           61.3%
-r6     eco           -0.263    -4.8      met      0         0            61.4%
+r6     eco           -0.263    -4.8      -0.039   0         0            61.4%
+r6t    eco_1         -0.307    -5.3      met      0         0            61.5%
+r7     place         -0.110    -1.4      --       --        --           55.3%
+r7     cts           -0.055    -0.1      met      --        --           60.9%
+r7     global route  -0.548    -57.6     -0.280   0         --           61.7%
 =====  ============  ========  ========  =======  ========  ===========  ======
 
 Run r2 used a channel of 80 um between the SRAMs of a lane and stopped at
@@ -98,8 +102,11 @@ routing (record 17). Run c02 is the clock tree built from the floorplan on
 the placed database of r4 (record 20). Run r6 is ``make signoff`` from a
 clean checkout of RTL 5ec1c9a with the east port registers and the SRAM read
 data cells placed at their pins (records 19 and 21). Its eco row gives the
-flow's own figure at finish, from the extracted wires, since its sign-off
-run has not run.
+sign-off command's figures from the part of its sign-off run that ran
+(record 22). Run r6t repeats the ECO stage on the routed database of r6 with
+the two rounds of record 22, and its eco_1 row is the first round timed on
+its own extracted wires at the start of the second. Run r7 is the release
+run, ``make signoff`` from a clean clone of the release commit (record 23).
 
 Synthesis runs
 --------------

@@ -17,7 +17,7 @@ The list of open items is in `signoff/pending`, and the figures below say where 
 
 The table below gives each target of the specification against the latest measured figure, with the run that gave it.
 Sign-off figures come from run r4, the last whole sign-off run, which is `make signoff` from a clean checkout (RTL e702ebb, flow of commit 78f0036), recorded in `runs/16_signoff_r4.rst`.
-Flow figures marked r6 come from the stage reports of run r6, `make signoff` from a clean checkout of RTL 5ec1c9a and flow 8039383 (`runs/21_closure_r6.rst`), whose sign-off run had not finished.
+Figures marked r6 come from run r6, `make signoff` from a clean checkout of RTL 5ec1c9a and flow 8039383 (`runs/21_closure_r6.rst`): flow figures from its stage reports, sign-off figures from the 19 checks that its sign-off run reached before it was stopped (`runs/22_eco_rounds.rst`).
 Bench figures come from `signoff run --only bench` and the reference's `--only function,logic` run on commit ee6bf6a (RTL aac80a1).
 
 | Target | Specification | Measured | Run |
@@ -26,8 +26,8 @@ Bench figures come from `signoff run --only bench` and the reference's `--only f
 | Posted write latency, west to east | at most 9 core cycles | 8 (6 without a switch of target) | ee6bf6a, bench, test=latency |
 | Completion latency, east to west | at most 9 core cycles | 6 | ee6bf6a, bench, test=latency |
 | Core clock setup, placed, slow corner | at least -0.375 ns (5% of 7.5 ns) | -0.138 ns (TNS -1.2 ns) | r6, place |
-| Core clock setup, routed, slow corner | met | -0.263 ns (TNS -4.77 ns) by the flow at finish, with sign-off's reference register; -0.264 ns, 65 endpoints (TNS -4.08 ns) in r4 | r6, finish; r4, sign-off |
-| Hold, every corner and mode | met | met | r4, sign-off |
+| Core clock setup, routed, slow corner | met | -0.263 ns, 94 endpoints (TNS -4.77 ns) in r6; -0.264 ns, 65 endpoints (TNS -4.08 ns) in r4 | r6 and r4, sign-off |
+| Hold, every corner and mode | met | met in r4; -0.039 ns on one SRAM data input at the fast corner in r6 | r4 and r6, sign-off |
 | Fabric clock, routed | met | met | r4, sign-off |
 | Starting utilization | 46% | 46.0% (51.0% with scan, 55.2% placed, 60.7% after the tree, 61.4% routed) | r6, `make utilization` |
 | Outline, about 2:1 | fixed at RTL freeze | core 3,060.96 x 1,530.90 um, die 3,081.12 x 1,553.58 um (4.787 mm2) | freeze, e702ebb |
@@ -35,7 +35,7 @@ Bench figures come from `signoff run --only bench` and the reference's `--only f
 | Port registers near the mean clock arrival | sign-off bound | met (clocks check) | r4, sign-off |
 | Static IR drop | at most 3% per rail | met (ir check) | r4, sign-off |
 | Power, workload run | no bound | 140.4 mW | r4, sign-off |
-| Slew, capacitance and fanout | within the kit's and the SRAM's limits | slew over 1 ns on 99 pins, 60 SRAM data outputs above 64 fF, fanout met | r4, sign-off |
+| Slew, capacitance and fanout | within the kit's and the SRAM's limits | slew over 1 ns on 101 pins, capacitance and fanout met (r4: 60 SRAM data outputs above 64 fF) | r6, sign-off |
 | DRC, LVS, antennas, routing | clean | DRC clean (density not checked), LVS one short (cause found, record 18), antennas and routing clean; r6: LVS clean, no router violation, no antenna net | r4, sign-off; r6, `--only lvs` and route |
 | Mutants caught | 85% of all, 70% in control | 28 of 30 and 16 of 20 | aac80a1 tree, `--only mutants` |
 | Coverage, lines and branches | at least 90% | 99.3% and 98.1% | r4, sign-off |
@@ -51,23 +51,25 @@ The RTL was frozen at commit e702ebb. After freeze the retry arbiter changed twi
 The outline was fixed at freeze (`flow/config.mk`), and coverage runs in CI.
 
 Run r4 (record 16) is the last whole sign-off run: `make signoff` from a clean checkout, `signoff run signoff/cerium_xbar.toml --record` in both modes at the slow, typical and fast corners, the sky130 reference's `--only function,logic` run, and the project's own checks.
-Run r6 (record 21) is `make signoff` from a clean checkout of RTL 5ec1c9a with the changes below, and it had passed the ECO stage and the finish stage, and was writing the views, when this was written. Its sign-off run had not run.
+Run r6 (record 21) is `make signoff` from a clean checkout of RTL 5ec1c9a. Its sign-off run was stopped after 19 checks (record 22): setup -0.263 ns on 94 endpoints, hold -0.039 ns on one SRAM data input at the fast corner, slew over 1 ns on 101 pins, and capacitance met.
 
 Changes since r4, each with its run:
 
-- The east and north port registers and the SRAM read data cells are placed at their pins before global placement (record 19). The longest east pin-to-register distance fell from 2,218 um to 90 um, and no SRAM data output drives a buffer.
+- The east and north port registers and the SRAM read data cells are placed at their pins before global placement (record 19). The longest east pin-to-register distance fell from 2,218 um to 90 um, and no SRAM data output drives a buffer or exceeds 64 fF (r6, sign-off).
 - The flow reads the SDC after the wires, so that it takes the same reference register for the port budgets as sign-off; on r4's database the flow's input-port slack now equals sign-off's -0.264 ns.
 - Via cuts of different nets are kept 0.23 um apart, because the sign-off LVS extraction merges cuts at the kit's minimum 0.22 um; that was r4's one short (record 18). `signoff run --only lvs` on r6's GDS passes with no short.
 - The utilization check holds the starting 46% and the 2:1 sides, and reports the later stages against the figures measured in r4.
+- Hold repair keeps setup slack: allowed to spend it, it took the clock tree stage of RTL aac80a1 from 0.000 to -1.571 ns, and kept it ends at -0.055 ns with hold met (record 22).
+- The ECO stage runs two rounds on extracted wires, its setup repair inserts no buffers (r6's strung 24 in a row), every net left over its slew or capacitance limit gets a strong buffer, and registers that still miss setup with time to spare on their launch paths take their clock later by buffers on their clock leaf net (record 22).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup at the slow corner: -0.263 ns (TNS -4.77 ns) in r6 by the flow at finish, worst inside target back end 0 (`u_back_0.u_tag_table.state[1]_reg` to `u_back_0.u_monitor.tag_waited_reg`); the input ports are at -0.006 ns, against -0.264 ns in r4. The sign-off figure of r4 stands in `signoff/pending`.
-- Slew and capacitance: r4's misses stand until a sign-off run of r6. In r6 no SRAM data output drives a buffer and the farthest load is 43 um, where r4 had 105 outputs into buffers and 60 over 64 fF.
+- Setup and hold: -0.264 ns in r4 and -0.263 ns in r6 by sign-off, and -0.039 ns of hold at the fast corner in r6. The release run r7, with the ECO changes above, is running and has not reached sign-off.
+- Slew: 101 pins over 1 ns at the slow corner in r6, on diodes left far from a net that the ECO split and on nets that the router took the long way round.
 - The west port registers and the SRAM input drivers are left to the placer: held at their pins they overflowed global routing (record 19). The longest west pin-to-register distance is 1,652 um.
 - The clock tree built from the floorplan (record 20) is not in the flow, because its unbalanced gated subtrees lost 0.3 ns of setup.
 - Parking holds no grant (review finding R38), which the specification states as a deviation.
-- Not done: the sign-off run and the hand-off views of r6, and release 1.0.
+- Not done: the hand-off views of a signed-off run, and release 1.0.
 
 ## Build and test
 
