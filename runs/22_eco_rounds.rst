@@ -125,3 +125,37 @@ net is a plain register, none takes or drives a port, and each keeps 0.2 ns
 more on its launch paths than the delay added. Hold repair follows. On the
 extracted wires of r6's first round, ten buffers took the second round's
 estimate from -0.162 ns to met, with hold met.
+
+ECO rounds on r6's routed database
+----------------------------------
+
+Run r6t repeats the ECO stage on the routed database of r6 (RTL 5ec1c9a),
+on six threads. Its first round ran a version of the stage whose slew step
+did nothing (the violator report was printed rather than read), and which
+had no useful skew. Its second round ran the stage of commit 2cd550d, which
+the release run uses. A third round was run with a scratch version that
+also repairs setup again after the useful skew step and keeps a database
+that meets every limit as it is. That version is not in the flow. Each
+row below is the finish stage's report on the extracted wires at the slow
+corner, except the first round, which is the second round's report before
+its repair (both corners).
+
+===============================  ========  ========  ===========  ==========
+Database                         WNS (ns)  TNS (ns)  Hold         Slew pins
+===============================  ========  ========  ===========  ==========
+r6, one round (sign-off)         -0.263    -4.77     -0.039 fast  101
+r6t, first round                 -0.307    -5.35     met          not counted
+r6t, second round                -0.113    -2.96     met          8
+r6t, third round (scratch)       -0.109    -1.50     met (slow)   2
+===============================  ========  ========  ===========  ==========
+
+What is left is not a repair problem. The worst paths of the second and
+third rounds run into the arbiters' ``fairness_count`` registers from the
+back ends' ``hold_master`` registers through about 25 levels of logic, and
+into the input links' ``spare_data`` registers from ``mst3_req_valid``,
+whose capture registers are clocked 0.2 ns before the reference register of
+the port budgets. The slew pin left after the third round is an SRAM data
+input, ``u_front_1.u_completion_buffer.u_sram.u_macro/A_DIN[27]``, driven by
+the ``sg13g2_buf_8`` that the slew step inserted. Buffer and pin are 500 um
+apart, and the routed net carries 0.383 pF, the same detour into the SRAM
+channel as in records 16 and 17.

@@ -80,6 +80,7 @@ r6     cts           -0.381    -0.9      met      --        --           60.7%
 r6     global route  -0.237    -11.1     -0.008   0         --           61.3%
 r6     eco           -0.263    -4.8      -0.039   0         0            61.4%
 r6t    eco_1         -0.307    -5.3      met      0         0            61.5%
+r6t    eco           -0.113    -3.0      met      0         0            61.5%
 r7     place         -0.110    -1.4      --       --        --           55.3%
 r7     cts           -0.055    -0.1      met      --        --           60.9%
 r7     global route  -0.548    -57.6     -0.280   0         --           61.7%
@@ -104,8 +105,9 @@ clean checkout of RTL 5ec1c9a with the east port registers and the SRAM read
 data cells placed at their pins (records 19 and 21). Its eco row gives the
 sign-off command's figures from the part of its sign-off run that ran
 (record 22). Run r6t repeats the ECO stage on the routed database of r6 with
-the two rounds of record 22, and its eco_1 row is the first round timed on
-its own extracted wires at the start of the second. Run r7 is the release
+the two rounds of record 22. Its eco_1 row is the first round timed on its
+own extracted wires at the start of the second, and its eco row is the
+finish stage's report after the second. Run r7 is the release
 run, ``make signoff`` from a clean clone of the release commit (record 23).
 
 Synthesis runs
