@@ -62,14 +62,13 @@ foreach clock [all_clocks] {
 # ----------------------------------------------------------------------------
 # Floorplan regions
 # ----------------------------------------------------------------------------
-# As the clock tree step finds them: each pair of SRAMs from the north is a
-# lane, which reaches halfway to the next pair and, at the outside, to the
-# core edge, and the back-end strip and the crossbar column are measured
-# from the east core edge.
+# Each pair of SRAMs from the north is a lane, which reaches halfway to the
+# next pair and, at the outside, to the core edge, and the back-end strip and
+# the crossbar column are measured from the east core edge.
 set dbu        [$block getDbUnitsPerMicron]
 set core       [$block getCoreArea]
-set back_end_x [expr {[$core xMax] / double($dbu) - $::env(CTS_BACK_END_WIDTH)}]
-set crossbar_x [expr {$back_end_x - $::env(CTS_CROSSBAR_WIDTH)}]
+set back_end_x [expr {[$core xMax] / double($dbu) - $::env(CLOCK_BACK_END_WIDTH)}]
+set crossbar_x [expr {$back_end_x - $::env(CLOCK_CROSSBAR_WIDTH)}]
 
 set macro_rows {}
 foreach name [dict keys $macros] {

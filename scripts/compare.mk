@@ -27,12 +27,18 @@ SRAM_WINDOW_NS ?= 0.15
 REPORT_THREADS ?= 4
 CLOCK_EDIT     ?=
 
+# Widths of the crossbar column and the back-end strip from the east core
+# edge, as section 6.3 of the specification plans them
+CLOCK_CROSSBAR_WIDTH ?= 400
+CLOCK_BACK_END_WIDTH ?= 250
+
 .PHONY: clock-report
 
 # Test cases: CLOCK_EDIT names a Tcl file of tests/cases that changes the
 # database before the report
 clock-report: $(SLOW_MACRO_LIBS)
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) SRAM_WINDOW_NS=$(SRAM_WINDOW_NS) THREADS=$(REPORT_THREADS) \
+	    CLOCK_CROSSBAR_WIDTH=$(CLOCK_CROSSBAR_WIDTH) CLOCK_BACK_END_WIDTH=$(CLOCK_BACK_END_WIDTH) \
 	    CLOCK_EDIT=$(CLOCK_EDIT) $(OPENROAD) scripts/clock_report.tcl
 
 # ----------------------------------------------------------------------------
