@@ -285,7 +285,7 @@ The findings, their fixes and the test or run that covers each are given below.
    * - R31
      - The ``clk_core`` port registers of r4 see 2.84 to 3.37 ns of insertion delay, and with 5% OCV the unshared part costs up to 0.3 ns on paths between distant units and on every port path.
      - serious
-     - Open. A tree built from the floorplan (run c02) cut the insertion delay from 2.98 to 2.36 ns and the west port register spread from 0.53 to 0.32 ns, but lost 0.3 ns of setup at global route to its unbalanced gated subtrees, so the flow keeps the stock tree.
+     - Open. A tree built from the floorplan (run c02) cut the insertion delay from 2.98 to 2.36 ns and the west port register spread from 0.53 to 0.32 ns, but lost 0.3 ns of setup at global route to its unbalanced gated subtrees, so the flow keeps the stock tree. Hold repair now keeps setup, so that hold cells do not land on paths whose capture register sits behind a later branch, and the ECO stage delays the clock leaf nets of registers that miss setup and have time to spare on their launch paths (run record 22).
      - clock report of each run (insertion and skew by region, clock and hold cell counts)
      - runs/, not met
    * - R32

@@ -531,6 +531,60 @@ Metal5 straps cross each macro's Metal4 supply stripes (``VDD!``, ``VDDARRAY!``,
 Static IR drop is at most 3% of each rail.
 Signals route on Metal1 to Metal5, and TopMetal2 is left to the chip.
 
+6.6 Clock trees
+---------------
+
+``clk_core`` enters on the south edge and ``clk_fabric`` on the north edge, and the tree builder of the flow builds both trees from the placed database.
+Leaf clusters hold at most 8 sinks within 100 um, because the kit's fanout limit of 8 holds on clock nets too.
+Buffers (``sg13g2_buf_4``, ``_8`` and ``_16``, with an ``sg13g2_buf_16`` root) stand at most 150 um apart, and the tree is sized for Metal5 wires.
+Every clock gate from synthesis drives a subtree of its own, and the gate is a sink of the tree above it, so its registers arrive earlier than the ungated registers around them.
+
+Two steps of the flow deal with that spread.
+Hold repair after the tree and at global route delays only pins whose setup slack can pay for it, so that hold cells do not take setup slack from paths whose capture register sits behind a later branch.
+The ECO stage then moves the clock of registers that still miss setup, if every register on their clock leaf net has time to spare on its launch paths (useful skew, section 7.3).
+Port registers are left out of that, because the port budgets count from their mean arrival.
+
+A tree designed from the floorplan, with equal trunks to the lanes, the crossbar column and the back-end strip, cut the mean insertion delay from 2.98 to 2.36 ns on the placement of run r4 but left its gated subtrees late (run record 20), so it is not used.
+
+The tree of the release run (run r7) is described below from the project's clock report on its final database, at the slow corner with wires estimated from placement.
+The insertion delay by group of sinks is given below, in ns.
+
+==============  ===================  ======  ======  ======  ======  ======
+Clock           Group                Pins    Min     Mean    Max     Spread
+==============  ===================  ======  ======  ======  ======  ======
+``clk_core``    west port registers  1,356   2.854   3.172   3.736   0.881
+``clk_core``    east port registers  1,044   2.962   2.984   3.019   0.057
+``clk_core``    SRAMs                8       3.029   3.105   3.194   0.165
+``clk_core``    lane 0               3,274   2.848   3.060   3.437   0.589
+``clk_core``    lane 1               2,606   2.854   3.086   3.750   0.895
+``clk_core``    lane 2               2,895   2.928   3.072   3.407   0.478
+``clk_core``    lane 3               3,217   2.874   3.054   3.238   0.364
+``clk_core``    crossbar column      1,833   2.881   3.092   3.306   0.425
+``clk_core``    back-end strip       1,860   2.962   3.031   3.288   0.326
+``clk_core``    all registers        15,685  2.848   3.066   3.750   0.902
+``clk_fabric``  AHB port registers   236     1.226   1.339   1.415   0.190
+``clk_fabric``  all registers        383     1.226   1.350   1.418   0.192
+==============  ===================  ======  ======  ======  ======  ======
+
+The SRAM clocks arrive 0.036 ns before to 0.128 ns after the register mean, within the report's window of 0.15 ns, which is under a tenth of the read path's margin (section 4.5).
+The west port registers spread over 0.88 ns, and the latest sit in lane 1. The placer leaves west port registers up to 1,742 um from their pins (section 6.3).
+The sign-off holds every port register within 0.5 ns of the mean of its clock's port registers, and in run r7 41 of them miss that by up to 0.218 ns at the slow corner.
+The clock cells and the hold cells of the release run by region are given below.
+
+============  ============  ==========  =============  ==========  =============
+Region        Buffers       Inverters   Area (um2)     Hold cells  Area (um2)
+============  ============  ==========  =============  ==========  =============
+lane 0        984           151         45,284         1,126       18,387
+lane 1        841           150         38,467         1,244       20,310
+lane 2        881           156         40,748         966         15,774
+lane 3        893           161         41,401         968         15,803
+crossbar      570           87          26,343         402         6,564
+back end      403           70          18,701         77          1,257
+total         4,572         775         210,944        4,783       78,097
+============  ============  ==========  =============  ==========  =============
+
+The buffers and inverters are the cells of the clock nets, and the hold cells are the delay cells that hold repair inserted.
+
 
 7. Timing budgets
 =================
@@ -570,6 +624,10 @@ The read path of the macros is budgeted in section 4.5.
 The request crossbar is 120 bits wide per port and spans the full height over eight macro strips that block Metal1 to Metal4, so its paths are kept inside the crossbar column and may climb to Metal5.
 The completion arbiter works on registered tag lookups, so the lookup and the arbitration take a cycle each.
 The arbiter grants from registered requests in one cycle.
+
+As built, the longest paths after routing are the error capture (a back end's tag table into the ``error_record`` registers), the arbiters' fairness timers (a front end's request entry or a back end's ``hold_master`` into ``fairness_count``, about 25 to 30 levels of logic), and the input links' select logic (``mst*_req_valid`` into every ``head`` and ``spare_data`` register bit).
+The error record and the fairness timers launch paths with 1 to 5 ns to spare, so the ECO stage gives them useful skew.
+Each clock leaf net that feeds a register still missing setup after sizing gets up to four ``sg13g2_buf_8`` after its driver, as long as every register on the net keeps the added delay and 0.2 ns more on its own launch paths and none takes or drives a port.
 
 
 8. Throughput

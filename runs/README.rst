@@ -84,6 +84,9 @@ r6t    eco           -0.113    -3.0      met      0         0            61.5%
 r7     place         -0.110    -1.4      --       --        --           55.3%
 r7     cts           -0.055    -0.1      met      --        --           60.9%
 r7     global route  -0.548    -57.6     -0.280   0         --           61.7%
+r7     route         -0.652    -94.4     -0.162   0         0            61.7%
+r7     eco_1         -0.301    -21.6     met      0         0            61.8%
+r7     eco           -0.332    -19.4     -0.011   0         0            61.9%
 =====  ============  ========  ========  =======  ========  ===========  ======
 
 Run r2 used a channel of 80 um between the SRAMs of a lane and stopped at
@@ -109,6 +112,9 @@ the two rounds of record 22. Its eco_1 row is the first round timed on its
 own extracted wires at the start of the second, and its eco row is the
 finish stage's report after the second. Run r7 is the release
 run, ``make signoff`` from a clean clone of the release commit (record 23).
+Its route row is the routed database on its extracted wires at the start of
+the first ECO round, its eco_1 row the first round at the start of the
+second, and its eco row the finish stage's report at the slow corner.
 
 Synthesis runs
 --------------
