@@ -225,7 +225,7 @@ The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and their ``VSS!`` t
 ------------------
 
 The static IR drop inside the block was measured by the sign-off command in run r7.
-It took the power of the workload run, 0.147 W at 1.2 V, and ideal supplies at every TopMetal1 strap.
+It took the power of the workload run, 146.6 mW at 1.2 V, and ideal supplies at every TopMetal1 strap.
 The results are listed below.
 
 =========  ==================  ===============  ==================================

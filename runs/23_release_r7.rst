@@ -102,10 +102,16 @@ below, with the command's own lines for those that failed::
 Lock, design, size, structure, bench (16 of 16), equiv, crossings, antenna,
 grid, placement, coverage, macros, parasitics, corners, power, routing,
 gatesim (24 of 24), constrained, exceptions, sdc, ir, rtl and mutants
-passed, and frozen and rebuilt were not applicable. DRC, LVS, goals,
-record, levels and faults had not finished when this record was written,
-so the run's verdict is not given here. Since clocks failed without a row in ``signoff/pending``, it
-cannot be better than SIGNOFF FAIL.
+passed. LVS passed all 10 items, DRC passed with density not checked (4,406
+s), and goals passed. Frozen, rebuilt, levels, faults and record were not
+applicable, the record writing 16 figures to ``runs/signoff.csv``. The
+verdict is the command's own line::
+
+    SIGNOFF FAIL cerium_xbar (not signed off): 26 passed; failed: clocks;
+      open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures include 146.6 mW of power in the workload run and 75,733
+synthesized cells.
 
 The clocks check failed, where r4 passed it. The west port registers of lane
 1 sit on branches up to 3.75 ns long (the clock report gives the west port
@@ -146,7 +152,9 @@ which commit 8039383 had removed. The release commit gives the report its
 own settings, and the figures above come from that version, which still
 fails on its bad input case (``tests/cases/clock_sram_late.tcl``, an SRAM
 clock 0.771 ns late). The steps of ``make signoff`` after the block's
-sign-off run had not run when this record was written.
+sign-off run (the reference level and the project checks) had not finished
+when this record was written, and the figures here come from the runs by
+hand.
 
 The reference level's ``signoff run signoff/cerium_xbar_sky130.toml --only
 function,logic`` was run by hand from the release tree into a folder of its
@@ -160,8 +168,7 @@ Open
 ----
 
 Setup, hold at the slow corner, slew and the clocks check stay in
-``signoff/pending`` with these figures, and DRC and LVS of r7 are not
-known. The remaining setup paths are logic depth in the arbiters'
+``signoff/pending`` with these figures. The remaining setup paths are logic depth in the arbiters'
 fairness timers and the input links' select logic. The worst slew pin is on
 a 1 mm net (0.30 pF) from ``u_front_1.u_completion_buffer.header_be[4]_reg``
 at x = 1,057 um to a buffer at x = 39 um, driven by the register alone,

@@ -11,7 +11,7 @@ The same RTL with the sky130 wrappers is synthesized as the reference level `cer
 ![Routed layout of run r7](runs/r7_layout.png)
 
 The block is **not signed off**.
-Release 1.0 is built by run r7, `make signoff` from a clean checkout of the RTL and flow of commit 2cd550d, whose sign-off run fails on setup, hold, slew and clock skew at the port registers (`runs/23_release_r7.rst`).
+Release 1.0 is built by run r7, `make signoff` from a clean checkout of the RTL and flow of commit 2cd550d, whose sign-off run ends SIGNOFF FAIL on setup, hold, slew and clock skew at the port registers, with DRC and LVS clean (`runs/23_release_r7.rst`).
 The list of open items is in `signoff/pending`, and the figures below say where each target stands.
 
 ## Targets and results
@@ -31,17 +31,17 @@ Bench figures come from the sign-off run of r7.
 | Fabric clock, routed | met | met | r7, sign-off |
 | Starting utilization | 46% | 46.0% (55.3% placed, 60.9% after the tree, 61.9% final) | r7, `make utilization` |
 | Outline, about 2:1 | fixed at RTL freeze | core 3,060.96 x 1,530.90 um, die 3,081.12 x 1,553.58 um (4.787 mm2) | freeze, e702ebb |
-| Cell count | planned 31,000, size check at 1.5 x 62,000 | 76,075 synthesized at `DTT_ENTRIES` = 4, 120,884 placed without fill | synthesis s04; r7, final |
+| Cell count | planned 31,000, size check at 1.5 x 62,000 | 75,733 synthesized at `DTT_ENTRIES` = 4, 120,884 placed without fill | r7, sign-off and final |
 | Port registers near the mean clock arrival | within 0.5 ns of their mean (sign-off bound) | 0.718 ns at the slow corner, 41 of 2,407 port registers over; clock slew 177.9 ps against 150 ps on 4 pins at typical | r7, sign-off |
 | Static IR drop | at most 3% per rail | 0.27% on VDD, 0.28% on VSS | r7, sign-off |
-| Power, workload run | no bound | 147 mW (r4: 140.4 mW) | r7, sign-off IR report |
+| Power, workload run | no bound | 146.6 mW (r4: 140.4 mW) | r7, sign-off |
 | Slew, capacitance and fanout | within the kit's and the SRAM's limits | slew over 1 ns on 11 pins at the slow corner (1.035 ns worst), capacitance and fanout met | r7, sign-off |
-| DRC, LVS, antennas, routing | clean | antennas and routing clean; DRC and LVS of r7 had not finished when this was written; r6's GDS passed LVS, and r4's DRC was clean (density not checked) | r7 and r4, sign-off; r6, `--only lvs` |
+| DRC, LVS, antennas, routing | clean | DRC clean (density not checked), LVS 10 of 10 items, antennas and routing clean | r7, sign-off |
 | Mutants caught | 85% of all, 70% in control | 93.3% (28 of 30) and 85% in control | r7 RTL, reference sign-off run |
 | Coverage, lines and branches | at least 90% | 99.3% and 98.6% | r7 RTL, reference sign-off run |
 | Sky130 reference | no unmapped cells, same bench | 66,320 cells, all 10 function and logic checks pass | r7 RTL, reference sign-off run |
 | Log comparison, reference against IHP netlist | beat for beat | 48 of 48 runs equal, 281,520 beats | r7, `make compare-logs` |
-| Sign-off | SIGNOFF PASS | not passed: slack and electrical open, clocks failed, 23 checks passed; DRC, LVS and the last checks had not finished when this was written | r7, sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed, clocks failed, slack and electrical open | r7, sign-off |
 
 ## Status
 
