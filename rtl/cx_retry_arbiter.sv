@@ -209,13 +209,16 @@ module cx_retry_arbiter #(
 
   // Fairness timers count backplane cycles of waiting. A master's own grant
   // restarts its timer, so the master released at a decision never arrives
-  // there expired.
+  // there expired. The timer of a master just picked is cleared one cycle
+  // later by its grant, which keeps the pick off this path. No decision
+  // falls in that cycle, because no grant is released in the cycle after it
+  // starts (no_release_after_grant below).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fairness_count <= '0;
     end else begin
       for (int m = 0; m < 4; m++) begin
-        if (!eligible[m] || grant[m] || (decide && winner[m])) begin
+        if (!eligible[m] || grant[m]) begin
           fairness_count[m] <= 8'd0;
         end else if (bp_edge && fairness_count[m] != 8'hFF) begin
           fairness_count[m] <= fairness_count[m] + 8'd1;
