@@ -79,6 +79,9 @@ CTS_CLUSTER_SIZE     = 8
 CTS_CLUSTER_DIAMETER = 100
 CTS_BUF_DISTANCE     = 150
 CTS_WIRE_LAYER       = Metal5
+CTS_LEAF_REACH       = 200
+CTS_LEAF_WINDOW      = 0.1
+CTS_SINK_REACH       = 400
 HOLD_MARGIN          = 0.05
 
 # ----------------------------------------------------------------------------

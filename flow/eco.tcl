@@ -23,6 +23,40 @@ proc cell_states {} {
     return $states
 }
 
+# Nets over their slew or capacitance limit, with the mode pins free
+proc electrical_violators {} {
+    set nets {}
+    hold_mode_pins 0
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+    set report [utl::redirectStringEnd]
+    hold_mode_pins 1
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} {
+            set pin [get_ports $name]
+        }
+        set net [get_nets -of_objects $pin]
+        dict set nets [[sta::sta_to_db_net $net] getName] $net
+    }
+    return $nets
+}
+
+# A database that meets every limit on its own extracted wires is kept as
+# it is, so that a round with nothing to repair does not route again
+hold_mode_pins 0
+set hold [expr {min([lindex [clock_slack clk_core min] 0], [lindex [clock_slack clk_fabric min] 0])}]
+hold_mode_pins 1
+set setup [expr {min([lindex [clock_slack clk_core max] 0], [lindex [clock_slack clk_fabric max] 0])}]
+if {$setup >= 0 && $hold >= 0 && ![dict size [electrical_violators]]} {
+    utl::report "ECO: $from meets every limit and is kept as it is"
+    save_checkpoint $to
+    exit
+}
+
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
@@ -61,13 +95,15 @@ unset_dont_use $::env(REPEATER_DONT_USE)
 # gated clocks are the usual case, since the gates sit a level above their
 # registers. Each clock leaf net of such registers gets up to four buffers
 # after its driver, while every register on it keeps the added delay and
-# 0.2 ns more on its launch paths. Port registers keep their clock, because
-# their budgets count from the mean arrival at the port registers.
+# 0.2 ns more on its launch paths. Port registers, every register that a
+# data port reaches or is reached from, keep their clock, because their
+# budgets count from the mean arrival at the port registers.
 set port_registers {}
-dict for {port cells} [port_cells $block 8 4] {
-    foreach inst [lindex $cells 3] {
-        dict set port_registers [$inst getName] 1
-    }
+set inputs  [get_ports -filter "direction == input" {mst* tgt* ahb_*}]
+set outputs [get_ports -filter "direction == output" {mst* tgt* ahb_*}]
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                     [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+    dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
 }
 
 # Worst setup slack at the data pins and at the outputs of a leaf's sinks,
@@ -120,6 +156,11 @@ dict for {leaf clock_pin} $clock_pins {
 }
 utl::report "ECO: $count clock buffers for useful skew"
 
+# Sizing again, on the paths that the later clocks moved
+set_dont_use $::env(REPEATER_DONT_USE)
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
+unset_dont_use $::env(REPEATER_DONT_USE)
+
 # Hold is repaired at the cost of setup only where no pin with setup slack to
 # spare is left on the path, because sign-off fails either alike
 hold_mode_pins 0
@@ -137,27 +178,6 @@ hold_mode_pins 1
 # route, keeps its violation. Such a net gets a strong buffer after its
 # driver and is routed again. Its diodes stay, because destroying them during
 # incremental routing crashed the next antenna repair.
-proc electrical_violators {} {
-    set nets {}
-    hold_mode_pins 0
-    utl::redirectStringBegin
-    report_check_types -max_slew -max_capacitance -violators -digits 3
-    set report [utl::redirectStringEnd]
-    hold_mode_pins 1
-    foreach line [split $report "\n"] {
-        if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
-            continue
-        }
-        set pin [get_pins -quiet $name]
-        if {[llength $pin] == 0} {
-            set pin [get_ports $name]
-        }
-        set net [get_nets -of_objects $pin]
-        dict set nets [[sta::sta_to_db_net $net] getName] $net
-    }
-    return $nets
-}
-
 set rerouted {}
 set count 0
 dict for {name net} [electrical_violators] {
