@@ -50,7 +50,9 @@ report_clock_skew -digits 3 > $build/reports/cts.skew_built.txt
 # the nearest buffer of its own tree at the same depth, with a free load
 # and an arrival at most CTS_LEAF_WINDOW after its branch's. Sinks still
 # further than CTS_SINK_REACH from their driver, mostly in the small gated
-# trees, get a buffer of their own beside them.
+# trees, get a buffer of their own beside them. The SRAM clock nets are left
+# as built, because the builder balances the macro tree against the
+# registers.
 proc clock_tree_buffers {} {
     set block   [ord::get_db_block]
     set buffers {}
@@ -88,6 +90,15 @@ proc clock_tree_buffers {} {
     return $buffers
 }
 
+proc drives_macro {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc distance {a b} {
     lassign [$a getLocation] ax ay
     lassign [$b getLocation] bx by
@@ -116,8 +127,8 @@ dict for {name place} $buffers {
         }
     }
     set branch [driver [[$inst findITerm A] getNet]]
-    if {!$drives_buffer && $branch ne "NULL" && [dict exists $buffers [$branch getName]] &&
-        [distance $inst $branch] > $leaf_reach} {
+    if {!$drives_buffer && ![drives_macro [output_net $inst]] && $branch ne "NULL" &&
+        [dict exists $buffers [$branch getName]] && [distance $inst $branch] > $leaf_reach} {
         lappend far_leaves [list $name [$branch getName] [distance $inst $branch]]
     }
 }
@@ -157,6 +168,9 @@ dict for {name place} $buffers {
     set tree_buffer [$block findInst $name]
     set net         [output_net $tree_buffer]
     set far         {}
+    if {[drives_macro $net]} {
+        continue
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [distance [$iterm getInst] $tree_buffer] > $sink_reach} {
             lassign [[$iterm getInst] getLocation] x y
