@@ -50,9 +50,10 @@ report_clock_skew -digits 3 > $build/reports/cts.skew_built.txt
 # the nearest buffer of its own tree at the same depth, with a free load
 # and an arrival at most CTS_LEAF_WINDOW after its branch's. Sinks still
 # further than CTS_SINK_REACH from their driver, mostly in the small gated
-# trees, get a buffer of their own beside them. The SRAM clock nets are left
-# as built, because the builder balances the macro tree against the
-# registers.
+# trees, get a buffer of their own beside them. The macro tree is left as
+# built, neither moved nor loaded, because the builder balances it against
+# the registers and the SRAM clocks must stay within 0.15 ns of the register
+# mean (the clock report).
 proc clock_tree_buffers {} {
     set block   [ord::get_db_block]
     set buffers {}
@@ -90,15 +91,6 @@ proc clock_tree_buffers {} {
     return $buffers
 }
 
-proc drives_macro {net} {
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 proc distance {a b} {
     lassign [$a getLocation] ax ay
     lassign [$b getLocation] bx by
@@ -115,9 +107,31 @@ set leaf_reach [expr {$::env(CTS_LEAF_REACH) * $dbu}]
 set window     [expr {$::env(CTS_LEAF_WINDOW) * 1e-9}]
 set buffers    [clock_tree_buffers]
 
+# Buffers on the way to an SRAM clock pin belong to the macro tree
+set macro_tree {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set tree_buffer [driver $net]
+        while {$tree_buffer ne "NULL" && [dict exists $buffers [$tree_buffer getName]]} {
+            dict set macro_tree [$tree_buffer getName] 1
+            set tree_buffer [driver [[$tree_buffer findITerm A] getNet]]
+        }
+    }
+}
+
 set far_leaves {}
 set by_depth   {}
 dict for {name place} $buffers {
+    if {[dict exists $macro_tree $name]} {
+        continue
+    }
     dict lappend by_depth $place $name
     set inst [$block findInst $name]
     set drives_buffer 0
@@ -127,8 +141,8 @@ dict for {name place} $buffers {
         }
     }
     set branch [driver [[$inst findITerm A] getNet]]
-    if {!$drives_buffer && ![drives_macro [output_net $inst]] && $branch ne "NULL" &&
-        [dict exists $buffers [$branch getName]] && [distance $inst $branch] > $leaf_reach} {
+    if {!$drives_buffer && $branch ne "NULL" && [dict exists $buffers [$branch getName]] &&
+        [distance $inst $branch] > $leaf_reach} {
         lappend far_leaves [list $name [$branch getName] [distance $inst $branch]]
     }
 }
@@ -165,12 +179,12 @@ set sink_reach [expr {$::env(CTS_SINK_REACH) * $dbu}]
 set group_size [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
 set added 0
 dict for {name place} $buffers {
+    if {[dict exists $macro_tree $name]} {
+        continue
+    }
     set tree_buffer [$block findInst $name]
     set net         [output_net $tree_buffer]
     set far         {}
-    if {[drives_macro $net]} {
-        continue
-    }
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [distance [$iterm getInst] $tree_buffer] > $sink_reach} {
             lassign [[$iterm getInst] getLocation] x y
