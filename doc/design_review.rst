@@ -346,5 +346,5 @@ The findings, their fixes and the test or run that covers each are given below.
      - Review of R29. A repeat could grant a delayed request on tag availability registered before the previous grant took its tag.
      - minor
      - Not present: the arbiter's copy of availability is cleared for the cycle after a tag is given, and the next decision comes at least two core cycles after a grant. Both specifications say so, and an assertion in the arbiter checks the second fact.
-     - assertion ``no_release_after_grant`` in every bench run; not yet seen to fail on a bad input
+     - assertion ``no_release_after_grant`` in every bench run, seen to fail on the bad input of tests/cases/arbiter_release_after_grant.sv (``make assertion-cases``)
      - bench, every run

@@ -192,6 +192,8 @@ It has four priority levels with round robin inside a level, one slot in each ro
 A fairness timer for each master forces that master's grant when it expires.
 Expired masters are served in round-robin order, so a master is granted within k + 1 decisions when k other requesting masters ahead of it in that order have also expired.
 A timer restarts while its master holds the grant, so the master released at a decision never arrives there expired, and its own timer cannot repeat it past a higher level or the cap.
+The timer of the master picked at a decision is cleared by its grant in the next cycle, not by the pick, which keeps the whole decision out of the timers' logic.
+No decision falls in that cycle, because a grant is never released in the cycle after it starts (the assertion ``no_release_after_grant``), so the grants are the same as with a timer cleared by the pick.
 
 The repeat grant follows the reference's repeat request mode (section 2.2, item 3) and its repeat count (section 3.1).
 A master whose grant is released and that requests again at the same target is granted again ahead of the round, until it has had ``BURST_CAP`` consecutive grants there.

@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift and four-state simulation checks
+# checks.mk : scan shift, four-state and assertion checks
 # ============================================================================
 
 BUILD         ?= build/cerium_xbar
@@ -25,3 +25,40 @@ scan-sim:
 xcheck:
 	NETLIST=$(NETLIST) WORK=$(CHECK_DIR)/xcheck NETLIST_EDIT=$(NETLIST_EDIT) \
 	    KIT_VERILOG=$(KIT_VERILOG) scripts/xcheck.sh
+
+# ----------------------------------------------------------------------------
+# Assertion cases
+# ----------------------------------------------------------------------------
+# The case drives the arbiter alone into a release in the first grant cycle,
+# and passes only when the simulation stops on no_release_after_grant
+ASSERTION_CASE ?= tests/cases/arbiter_release_after_grant.sv
+ASSERTION_NAME ?= no_release_after_grant
+ASSERTION_RTL  ?= rtl/cx_retry_arbiter.sv rtl/cx_round_robin.sv
+ASSERTION_DIR  ?= $(BUILD)/assertion_cases
+ASSERTION_TOP   = $(basename $(notdir $(ASSERTION_CASE)))
+
+.PHONY: assertion-cases
+
+# Lint warnings of the RTL are logged but do not stop the build, because the
+# case tests the assertion and not the lint
+assertion-cases:
+	@label="ASSERTION"; work=$(ASSERTION_DIR); tools="verilator"; \
+	. scripts/check_steps.sh; \
+	require $(ASSERTION_RTL) $(ASSERTION_CASE); \
+	rm -rf $$work/obj $$work/simulate.log; \
+	step compile 600 verilator --binary --assert --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -Wno-fatal \
+	    --top-module $(ASSERTION_TOP) --Mdir $$work/obj -o $(ASSERTION_TOP) $(ASSERTION_RTL) $(ASSERTION_CASE); \
+	timeout 60 $$work/obj/$(ASSERTION_TOP) > $$work/simulate.log 2>&1; \
+	status=$$?; \
+	[ $$status -eq 124 ] && fail "simulation timed out after 60 s"; \
+	[ -s $$work/simulate.log ] || fail "no output in $$work/simulate.log"; \
+	first=$$(grep -m 1 "Assertion failed" $$work/simulate.log); \
+	case "$$first" in \
+	    *"%Error:"*".$(ASSERTION_NAME):"*) ;; \
+	    "") fail "$(ASSERTION_NAME) did not fire on $(ASSERTION_CASE), see $$work/simulate.log" ;; \
+	    *) fail "another assertion failed first: $$first" ;; \
+	esac; \
+	[ $$status -ne 0 ] && grep -q "Verilog \$$stop" $$work/simulate.log || \
+	    fail "simulation did not stop on the assertion (exit status $$status)"; \
+	echo "$$first"; \
+	echo "$$label PASS: $(ASSERTION_NAME) fails on $(ASSERTION_CASE)"
