@@ -87,6 +87,9 @@ r7     global route  -0.548    -57.6     -0.280   0         --           61.7%
 r7     route         -0.652    -94.4     -0.162   0         0            61.7%
 r7     eco_1         -0.301    -21.6     met      0         0            61.8%
 r7     eco           -0.332    -19.4     -0.011   0         0            61.9%
+r8     cts           -0.083    -0.1      met      --        --           61.3%
+r8     global route  -0.470    -109.0    -0.049   0         --           61.8%
+t9     cts           -0.083    -0.1      met      --        --           61.1%
 =====  ============  ========  ========  =======  ========  ===========  ======
 
 Run r2 used a channel of 80 um between the SRAMs of a lane and stopped at
@@ -115,6 +118,10 @@ run, ``make signoff`` from a clean clone of the release commit (record 23).
 Its route row is the routed database on its extracted wires at the start of
 the first ECO round, its eco_1 row the first round at the start of the
 second, and its eco row the finish stage's report at the slow corner.
+Runs r8 and t9 build the clock tree again on the placed database of r7
+with the leaf repair of record 24, r8 with a first version of the script
+that made the SRAM clocks late, on to global routing, and t9 with the
+final one.
 
 Synthesis runs
 --------------
@@ -160,6 +167,9 @@ Record                                Decision
 ``19_pin_cells.rst``                  east port registers and SRAM read data cells placed at their pins
 ``20_clock_tree_c02.rst``             a clock tree built from the floorplan, not kept
 ``21_closure_r6.rst``                 make signoff from a clean checkout with the pin cells and the LVS fix
+``22_eco_rounds.rst``                 two ECO rounds, useful skew and hold repair that keeps setup (r6t)
+``23_release_r7.rst``                 release run r7, make signoff from a clean clone
+``24_clock_leaf_repair.rst``          clock leaves moved to their nearest branch (t9)
 ====================================  ============================================================
 
 ``p08_placement_density.png`` is the placement density of p08 after
@@ -170,6 +180,6 @@ nets. ``r6_placement_density.png`` is the placement density of r6, and
 ``r6_lane2_channel.png`` the routed SRAM channel of lane 2 in r6. The die of both is
 3,081.12 x 1,553.58 um, fixed at RTL freeze, and its floorplan counted 46.0% (51.0% with scan flops).
 
-``signoff.csv`` holds the main figures of the whole sign-off run of r4. It
+``signoff.csv`` holds the main figures of the whole sign-off run of r7. It
 is written by ``signoff run --record``, which ``make signoff`` calls, and
 the record check compares later runs with it.
