@@ -103,7 +103,7 @@ set inputs  [get_ports -filter "direction == input" {mst* tgt* ahb_*}]
 set outputs [get_ports -filter "direction == output" {mst* tgt* ahb_*}]
 foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
                      [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
-    dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
+    dict set port_registers [get_full_name $cell] 1
 }
 
 # Worst setup slack at the data pins and at the outputs of a leaf's sinks,
@@ -120,7 +120,7 @@ proc leaf_slacks {clock_pin} {
         if {![llength $data] || ![llength $output]} {
             return {}
         }
-        if {[dict exists $::port_registers [[sta::sta_to_db_inst $cell] getName]]} {
+        if {[dict exists $::port_registers $name]} {
             return {}
         }
         set late  [expr {min($late, [get_property $data slack_max])}]
