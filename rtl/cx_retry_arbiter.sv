@@ -46,7 +46,7 @@ module cx_retry_arbiter #(
   logic [3:0]      expired;
   logic [3:0]      expired_candidates;
   logic            forced;
-  logic [3:0]      higher_active;
+  logic            higher_active;
   logic            repeated;
   logic            round_decision;
 
@@ -57,15 +57,28 @@ module cx_retry_arbiter #(
   logic [3:0]      level_active;
   logic [3:0]      lower_active;
   logic [3:0]      in_round;
-  logic [3:0]      reach;
   logic [3:0]      pass;
   logic [3:0]      serve;
-  logic [3:0]      round_pool;
-  logic            searching;
 
-  logic [3:0]      pool;
+  logic [3:0][3:0] nearer;
+  logic [3:0]      expired_winner;
+  logic [3:0][3:0] level_winner;
+  logic [3:0][3:0] in_round_winner;
+  logic [3:0]      round_winner;
   logic [3:0]      winner;
   logic [1:0]      winner_index;
+  logic            winner_delayed;
+  logic [3:0]      winner_entry;
+  logic            winner_tag_held;
+  logic [1:0]      winner_level;
+
+  // Nearest member of a pool after the last master, the last master itself
+  // coming last
+  function automatic logic [3:0] pick(logic [3:0] pool, logic [3:0][3:0] ahead);
+    for (int m = 0; m < 4; m++) begin
+      pick[m] = pool[m] & ~|(pool & ahead[m]);
+    end
+  endfunction
 
   // Requests that may take part. A delayed request needs a tag held by its
   // entry, or one available to its master by the registered level that its
@@ -115,10 +128,22 @@ module cx_retry_arbiter #(
     end
   end
 
+  // Lower levels are summed over the candidates rather than over the level
+  // sums, which saves two gates on the decision path
   always_comb begin
     for (int level = 0; level < 4; level++) begin
-      lower_active[level]  = |(level_active & 4'((1 << level) - 1));
-      higher_active[level] = |(level_active & ~4'((2 << level) - 1));
+      lower_active[level] = 1'b0;
+      for (int m = 0; m < 4; m++) begin
+        lower_active[level] = lower_active[level] | candidates[m] & (priority_level[m] < 2'(level));
+      end
+    end
+  end
+
+  // Candidates above the level of the last master
+  always_comb begin
+    higher_active = 1'b0;
+    for (int m = 0; m < 4; m++) begin
+      higher_active = higher_active | candidates[m] & (priority_level[m] > priority_level[last_master]);
     end
   end
 
@@ -126,32 +151,69 @@ module cx_retry_arbiter #(
   // requests here again is granted again, unless the cap is 0, it has
   // reached the cap, a timer has expired or a higher level requests.
   assign repeated       = |(grant & release_grant & candidates) & burst_cap != 4'd0 & ~forced
-                        & ~higher_active[priority_level[last_master]];
+                        & ~higher_active;
   assign round_decision = ~forced & ~repeated;
 
+  // An active level passes when its round is over, its slot is pending and a
+  // lower level requests. The highest active level that does not pass is
+  // served.
   always_comb begin
-    searching  = 1'b1;
-    round_pool = '0;
-    for (int level = 3; level >= 0; level--) begin
-      reach[level] = searching & level_active[level];
-      pass[level]  = reach[level] & ~in_round[level] & slot_pending[level] & lower_active[level];
-      serve[level] = reach[level] & ~pass[level];
-      searching    = searching & ~serve[level];
-      if (serve[level]) begin
-        round_pool = in_round[level] ? round_mask[level] & level_candidates[level] : level_candidates[level];
+    for (int level = 0; level < 4; level++) begin
+      pass[level] = level_active[level] & ~in_round[level] & slot_pending[level] & lower_active[level];
+    end
+    for (int level = 0; level < 4; level++) begin
+      serve[level] = level_active[level] & ~pass[level];
+      for (int above = level + 1; above < 4; above++) begin
+        serve[level] = serve[level] & (~level_active[above] | pass[above]);
       end
     end
   end
 
-  // One pick from the last master onwards
-  assign pool = forced ? expired_candidates : repeated ? last_onehot : round_pool;
+  // Picks from the last master onwards. Every pool is picked at once and the
+  // winner is selected afterwards, so that no pick waits for the decision.
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      for (int other = 0; other < 4; other++) begin
+        nearer[m][other] = 2'(other) - last_master - 2'd1 < 2'(m) - last_master - 2'd1;
+      end
+    end
+  end
 
-  cx_round_robin u_pick (
-    .request (pool),
-    .last    (last_master),
-    .grant   (winner),
-    .winner  (winner_index)
-  );
+  always_comb begin
+    expired_winner = pick(expired_candidates, nearer);
+    for (int level = 0; level < 4; level++) begin
+      level_winner[level]    = pick(level_candidates[level], nearer);
+      in_round_winner[level] = pick(round_mask[level] & level_candidates[level], nearer);
+    end
+  end
+
+  always_comb begin
+    round_winner = '0;
+    for (int level = 0; level < 4; level++) begin
+      if (serve[level]) begin
+        round_winner = round_winner | (in_round[level] ? in_round_winner[level] : level_winner[level]);
+      end
+    end
+  end
+
+  assign winner       = forced ? expired_winner : repeated ? last_onehot : round_winner;
+  assign winner_index = {winner[3] | winner[2], winner[3] | winner[1]};
+
+  // Winner's request, selected by the one-hot winner
+  always_comb begin
+    winner_delayed  = 1'b0;
+    winner_entry    = '0;
+    winner_tag_held = 1'b0;
+    winner_level    = '0;
+    for (int m = 0; m < 4; m++) begin
+      if (winner[m]) begin
+        winner_delayed  = winner_delayed | request_delayed[m];
+        winner_entry    = winner_entry | request_entry[m];
+        winner_tag_held = winner_tag_held | tag_held[m];
+        winner_level    = winner_level | priority_level[m];
+      end
+    end
+  end
 
   // Grant
   always_ff @(posedge clk or negedge rst_n) begin
@@ -168,9 +230,9 @@ module cx_retry_arbiter #(
 
   always_ff @(posedge clk) begin
     if (decide && |candidates) begin
-      grant_delayed  <= request_delayed[winner_index];
-      grant_entry    <= request_entry[winner_index];
-      grant_tag_held <= tag_held[winner_index];
+      grant_delayed  <= winner_delayed;
+      grant_entry    <= winner_entry;
+      grant_tag_held <= winner_tag_held;
     end
   end
 
@@ -187,14 +249,14 @@ module cx_retry_arbiter #(
     end else if (decide && |candidates) begin
       last_master <= winner_index;
 
-      if (winner_index != last_master) begin
+      if (!winner[last_master]) begin
         cap_count <= 4'd1;
       end else if (cap_count != 4'hF) begin
         cap_count <= cap_count + 4'd1;
       end
 
       for (int level = 0; level < 4; level++) begin
-        if (2'(level) > priority_level[winner_index]) begin
+        if (2'(level) > winner_level) begin
           slot_pending[level] <= 1'b0;
         end
         if (serve[level] && !in_round[level] && round_decision) begin

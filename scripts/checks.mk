@@ -33,7 +33,7 @@ xcheck:
 # and passes only when the simulation stops on no_release_after_grant
 ASSERTION_CASE ?= tests/cases/arbiter_release_after_grant.sv
 ASSERTION_NAME ?= no_release_after_grant
-ASSERTION_RTL  ?= rtl/cx_retry_arbiter.sv rtl/cx_round_robin.sv
+ASSERTION_RTL  ?= rtl/cx_retry_arbiter.sv
 ASSERTION_DIR  ?= $(BUILD)/assertion_cases
 ASSERTION_TOP   = $(basename $(notdir $(ASSERTION_CASE)))
 

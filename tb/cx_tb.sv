@@ -1952,31 +1952,6 @@ module cx_tb;
     return text;
   endfunction
 
-  // Levels alternate
-  function automatic bit levels_alternate(string grants, byte top);
-    int  last_top;
-    byte lower;
-    last_top = -1;
-    for (int i = 0; i < grants.len(); i++) begin
-      if (grants[i] == top) begin
-        last_top = i;
-      end
-    end
-    lower = 0;
-    for (int i = 1; i <= last_top; i++) begin
-      if ((grants[i] == top) == (grants[i - 1] == top)) begin
-        return 1'b0;
-      end
-      if (grants[i] != top) begin
-        if (grants[i] == lower) begin
-          return 1'b0;
-        end
-        lower = grants[i];
-      end
-    end
-    return last_top > 2;
-  endfunction
-
   // Expired masters follow in round-robin order
   function automatic bit expired_follow(string grants, int top);
     string name;
@@ -1999,6 +1974,27 @@ module cx_tb;
   task automatic queue_bursts(int master, int target, int offset, int count, int beats);
     for (int b = 0; b < count; b++) begin
       send(posted(master, address(target, master, offset + 128 * b), beats));
+    end
+  endtask
+
+  // Master 3 is granted alone first and its burst is held while the others
+  // queue, so the later decisions see every master with bursts left
+  task automatic level_order(int target, int bursts[4], int offset, string expected);
+    int    from;
+    string grants;
+    from = scoreboard.model.burst_order[target].size();
+    target_plan[target].ready_hold = 1'b1;
+    queue_bursts(3, target, offset, bursts[3], 4);
+    backplane_cycles(8);
+    for (int m = 0; m < 3; m++) begin
+      queue_bursts(m, target, offset, bursts[m], 4);
+    end
+    backplane_cycles(16);
+    target_plan[target].ready_hold = 1'b0;
+    drain();
+    grants = grant_text(target, from);
+    if (grants != expected) begin
+      fail($sformatf("grants at target %0d ran %s, expected %s", target, grants, expected));
     end
   endtask
 
@@ -2130,26 +2126,28 @@ module cx_tb;
     config_taken();
     expect_no_error();
 
-    // Priority levels, without repeat grants
+    // Priority levels without repeat grants. A level's round ends with one
+    // slot for the levels below, which goes to the highest level that
+    // requests and is skipped when none does. With no level 0, level 1 skips
+    // its slot from its second grant on, level 2 once master 3 is done and
+    // level 3 once master 2 is done.
     set_burst_cap(0);
-    set_master(3, 3, 255);
-    set_master(0, 0, 255);
-    set_master(1, 0, 255);
+    set_master(0, 3, 255);
+    set_master(1, 3, 255);
+    set_master(2, 2, 255);
+    set_master(3, 1, 255);
     config_taken();
-    from = scoreboard.model.burst_order[0].size();
-    target_plan[0].ready_hold = 1'b1;
-    for (int m = 0; m < 4; m++) begin
-      if (m != 2) begin
-        queue_bursts(m, 0, 'h1000, 6, 4);
-      end
+    for (int t = 0; t < 4; t++) begin
+      level_order(t, '{6, 6, 3, 2}, 'h800, "30120130120120101");
     end
-    backplane_cycles(30);
-    target_plan[0].ready_hold = 1'b0;
-    drain();
-    grants = grant_text(0, from);
-    if (!levels_alternate(grants, "3")) begin
-      fail($sformatf("grants at target 0 ran %s, expected master 3 and the rotating level below to alternate",
-                     grants));
+
+    // Slots passed down, one master at each level
+    set_master(1, 2, 255);
+    set_master(2, 1, 255);
+    set_master(3, 0, 255);
+    config_taken();
+    for (int t = 0; t < 4; t++) begin
+      level_order(t, '{4, 2, 1, 2}, 'hC00, "301020103");
     end
     set_burst_cap(4);
 
