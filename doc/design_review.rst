@@ -285,9 +285,9 @@ The findings, their fixes and the test or run that covers each are given below.
    * - R31
      - The ``clk_core`` port registers of r4 see 2.84 to 3.37 ns of insertion delay, and with 5% OCV the unshared part costs up to 0.3 ns on paths between distant units and on every port path.
      - serious
-     - Open. A tree built from the floorplan (run c02) cut the insertion delay from 2.98 to 2.36 ns and the west port register spread from 0.53 to 0.32 ns, but lost 0.3 ns of setup at global route to its unbalanced gated subtrees, so the flow keeps the stock tree. Hold repair now keeps setup, so that hold cells do not land on paths whose capture register sits behind a later branch, and the ECO stage delays the clock leaf nets of registers that miss setup and have time to spare on their launch paths (run record 22).
+     - Open. A tree built from the floorplan (run c02) cut the insertion delay from 2.98 to 2.36 ns and the west port register spread from 0.53 to 0.32 ns, but lost 0.3 ns of setup at global route to its unbalanced gated subtrees, so the flow keeps the stock tree and repairs it: each leaf buffer more than 200 um from its branch moves to the nearest buffer of its tree at the same depth, and far sinks get a buffer beside them (run record 24). In release run r10 every port register lies within 0.5 ns of its mean, and all registers spread 0.58 ns at the slow corner, against 0.90 ns in r7. Hold repair now keeps setup, so that hold cells do not land on paths whose capture register sits behind a later branch, and the ECO stage delays the clock leaf nets of registers that miss setup and have time to spare on their launch paths (run record 22).
      - clock report of each run (insertion and skew by region, clock and hold cell counts)
-     - runs/, not met
+     - runs/, port bound met in r10, one clock pin over the clock slew limit at typical
    * - R32
      - At the slow corner 60 SRAM data outputs drive up to 108.7 fF against the macro's 64 fF, and three data inputs see 0.59 ns of slew at typical against 0.476 ns.
      - serious

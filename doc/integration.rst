@@ -7,13 +7,12 @@ Cerium-XBAR integration notes
 ========
 
 Cerium-XBAR is handed over as one flat IHP SG13G2 macro named ``cerium_xbar``.
-In run r7, the release run, it holds 120,884 placed cells without fill and eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAM macros, and it uses the routing layers Metal1 to Metal5 and the supply layer TopMetal1.
+In run r10, the release run, it holds 120,715 placed standard cells without fill and eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAM macros, and it uses the routing layers Metal1 to Metal5 and the supply layer TopMetal1.
 The core runs on ``clk_core`` at 133.33 MHz and the AHB-Lite slave on ``clk_fabric`` at 50 MHz.
 
-The figures of this document come from run r7, the ``make signoff`` run of release 1.0 from a clean checkout, and from the views that ``make views`` wrote from its final database.
-The figures of the GDS read-back (section 2.2) and the clock latencies of the models (section 5.1) are those of run r4, the previous whole sign-off run, and are marked so.
+The figures of this document come from run r10, the ``make signoff`` run of release 1.0 from a clean checkout, and from the views that ``make views`` wrote from its final database.
 The block is not signed off.
-Run r7 ended with setup at -0.332 ns on 170 endpoints and hold at -0.011 ns on one SRAM data input at the slow corner, and slew over 1 ns on 11 pins (section 8.2).
+Run r10 ended with setup at -0.224 ns on 51 endpoints at the slow corner, and with slew over the SRAM's input limit on 8 SRAM address and data pins at the slow corner (section 8.2).
 
 
 2. Hand-off views
@@ -64,8 +63,8 @@ Each check prints a PASS or FAIL line for each item and fails the make target on
 
 ``final.gds`` is written from the final DEF with the kit's standard-cell and SRAM layouts merged in, so that it is complete for tape-out.
 It is the file that the sign-off DRC and LVS read, and the sign-off record lists the same file by its hash.
-The GDS of run r4 was read back with KLayout, and that of run r7 was not.
-It has one top cell and 202 cells, and no shape on TopMetal2 (134) or TopVia2 (133).
+The GDS of run r10 was read back with KLayout.
+It has one top cell and 203 cells, its bounding box is the die, and it holds no shape on TopMetal2 (134) or TopVia2 (133).
 The only empty cells are four frames of the SRAM's own bit-cell array, which are empty in the kit's layout as well.
 The GDS holds no metal fill.
 
@@ -84,7 +83,7 @@ West and east pins are counted from the north, north and south pins and the supp
 ``make check-abstract`` reads the abstract with the kit's technology LEF in a fresh OpenROAD session.
 It checks the outline against the final DEF's die area, the name, layer and shape of every pin against the final DEF, the side and order of every pin against ``flow/pin_order.cfg`` (the order of the floorplan), the pin layers of each edge, the obstructed layers, that no obstruction covers a pin of its own layer, and that no TopMetal2 shape is present.
 It compares the pin-order file with the abstract as well.
-On the views of run r7 it passed every item.
+On the views of run r10 it passed every item.
 With one west pin moved to Metal2 or two address pins swapped (the cases ``tests/cases/abstract_pin_layer.sed`` and ``abstract_pins_swapped.sed`` given as ``ABSTRACT_EDIT``), it failed.
 
 2.4 Timing models
@@ -107,7 +106,7 @@ It times the same ports in the block, from the final database with the corner's 
 The tolerance is 50 ps.
 The model's arcs are scalars taken at the block's own input slews, and in the wrapper the drivers see only the model's pin capacitance and not the extracted wire behind the pin.
 That moves the slew and the delay of the first cell by a few tens of ps, and a wrong arc is off by much more.
-On the views of run r7 every port agreed within 32 ps at the slow corner, 27 ps at typical and 24 ps at fast (run r4: 23, 18 and 17 ps).
+On the views of run r10 every port agreed within 31 ps at the slow corner, 29 ps at typical and 26 ps at fast (run r7: 32, 27 and 24 ps).
 With one input setup arc raised to 1.8 ns (``tests/cases/timing_model_setup_arc.sed`` given as ``MODEL_EDIT``), it failed at the slow corner on that port, 0.542 ns off.
 The check also lists the block's slack with the derates.
 On the views of run r4, a separate run of the same check with the flow's own constraints in the block gave the same slacks to 0.1 ps at the slow and fast corners, for example -0.264 ns at ``mst0_req_addr[29]`` at the slow corner, which was the sign-off figure of run r4.
@@ -123,15 +122,15 @@ The hand-off SDC gives them as numbers from the ideal clock edge instead, and it
 An input delay is the budget plus the register's clock arrival, and an output delay is the budget less it, with the late arrival for ``-max`` and the early arrival for ``-min``.
 
 The arrivals differ by corner, so each hand-off SDC holds a table of them, and the variable ``::cerium_xbar_corner`` selects the corner (slow if it is not set).
-The arrivals of run r7 are listed below, in ns.
+The arrivals of run r10 are listed below, in ns.
 
 ========  ==============  ==============  ==============
 Corner    ``clk_core``    ``clk_fabric``  Used in
           early, late     early, late
 ========  ==============  ==============  ==============
-slow      2.863, 3.165    1.290, 1.426    func, shift
-typ       1.820, 2.012    0.815, 0.901    func, shift
-fast      1.247, 1.378    0.545, 0.602    func, shift
+slow      2.805, 3.101    1.230, 1.360    func, shift
+typ       1.778, 1.965    0.793, 0.877    func, shift
+fast      1.214, 1.342    0.529, 0.585    func, shift
 ========  ==============  ==============  ==============
 
 These arrivals include the kit's 4x buffer as the driver of each clock pin, the 5% derates and the corner's parasitics.
@@ -139,7 +138,7 @@ A chip whose clock reaches the block's pin with another delay or slew must shift
 
 ``make check-handoff-sdc`` reads each hand-off SDC alone in a fresh OpenSTA session with the hand-off netlist and the kit's slow Liberty.
 It fails on a script call, on any warning of ``read_sdc`` (a name that matches nothing gives one), on an unconstrained endpoint and on any finding of ``check_setup`` other than the two reset pins, which carry a maximum delay instead of an input delay.
-Both modes passed on the views of run r7.
+Both modes passed on the views of run r10.
 With the phase input renamed in the port delays (``tests/cases/handoff_sdc_unmatched.sed`` given as ``HANDOFF_SDC_EDIT``), both failed on the unmatched name, one unconstrained endpoint and the missing input delay.
 
 2.6 Parasitics
@@ -197,7 +196,7 @@ The positions of the pins are given in ``final_pins.txt``.
 ----------
 
 Inside the block, signals are routed on Metal2 to Metal5, Metal1 carries the cells' pins and rails, and the power grid uses Metal1, Metal5 and TopMetal1.
-Run r7 has no signal wire on Metal1, TopMetal1 or TopMetal2, by the router's own count after the last ECO round.
+Run r10 has no signal wire on Metal1, TopMetal1 or TopMetal2, by the router's own count after the last ECO round.
 TopMetal2 is left to the chip, and the chip may route over the block only on TopMetal2.
 
 
@@ -224,18 +223,18 @@ The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and their ``VSS!`` t
 4.2 Static IR drop
 ------------------
 
-The static IR drop inside the block was measured by the sign-off command in run r7.
-It took the power of the workload run, 146.6 mW at 1.2 V, and ideal supplies at every TopMetal1 strap.
+The static IR drop inside the block was measured by the sign-off command in run r10.
+It took the power of the workload run, 147.3 mW at 1.2 V, and ideal supplies at every TopMetal1 strap.
 The results are listed below.
 
 =========  ==================  ===============  ==================================
 Rail       Worst drop          Of 1.2 V         Share of the 3% limit per rail
 =========  ==================  ===============  ==================================
-``VDD``    3.20 mV             0.27%            8.9%
-``VSS``    3.36 mV             0.28%            9.3%
+``VDD``    2.29 mV             0.19%            6.4%
+``VSS``    2.11 mV             0.18%            5.9%
 =========  ==================  ===============  ==================================
 
-The drops of the block and of the chip add up, so the chip's grid down to the TopMetal1 straps may drop at most 2.73% on ``VDD`` and 2.72% on ``VSS`` at this power.
+The drops of the block and of the chip add up, so the chip's grid down to the TopMetal1 straps may drop at most 2.81% on ``VDD`` and 2.82% on ``VSS`` at this power.
 The chip's own grid was not analysed here.
 
 
@@ -247,15 +246,15 @@ The chip's own grid was not analysed here.
 
 Both clocks enter at pins, and the block generates, divides and multiplexes no clock.
 The clocks at the boundary are listed below.
-The latency is the nominal range of run r4's models from the clock pin to the registers at each corner, with the kit driver's slew at the pin and without the driver's own delay.
-Run r7's registers arrive 2.85 to 3.75 ns after the ``clk_core`` pin at the slow corner, with wires estimated from placement (the specification, section 6.6).
+The latency is the nominal range of run r10's models from the clock pin to the registers at each corner, rising and falling, with the kit driver's slew at the pin and without the driver's own delay.
+Run r10's registers arrive 2.78 to 3.36 ns after the ``clk_core`` pin at the slow corner, with wires estimated from placement and the derates (the specification, section 6.6).
 
 ==============  ======  ======  =======  ==================  ==================  ==================  ==================
 Clock           Edge    Period  Period   Pin capacitance     Latency slow        Latency typ         Latency fast
                         func    shift    slow / typ / fast
 ==============  ======  ======  =======  ==================  ==================  ==================  ==================
-``clk_core``    south   7.5 ns  40 ns    149 / 139 / 129 fF  2.55 to 3.37 ns     1.64 to 2.26 ns     1.14 to 1.59 ns
-``clk_fabric``  north   20 ns   40 ns    140 / 131 / 122 fF  1.13 to 1.28 ns     0.72 to 0.82 ns     0.49 to 0.56 ns
+``clk_core``    south   7.5 ns  40 ns    198 / 183 / 168 fF  2.56 to 3.19 ns     1.64 to 2.10 ns     1.14 to 1.46 ns
+``clk_fabric``  north   20 ns   40 ns    99 / 94 / 89 fF     1.10 to 1.35 ns     0.71 to 0.87 ns     0.48 to 0.59 ns
 ==============  ======  ======  =======  ==================  ==================  ==================  ==================
 
 The setup uncertainty is 0.25 ns on ``clk_core`` and 0.6 ns on ``clk_fabric``, and the hold uncertainty is 0.05 ns on both.
@@ -310,27 +309,27 @@ Ports other than the chain ends still toggle during shift and are timed against 
 6.3 Slack at the ports
 ----------------------
 
-The slack of the port paths of run r7 at the slow corner, timed in the block with its 5% derates, and the amount by which the derates tighten each check against the nominal model, are listed below.
+The slack of the port paths of run r10 at the slow corner, timed in the block with its 5% derates, and the amount by which the derates tighten each check against the nominal model, are listed below.
 
 =====================  ===========  ===========  ================  ================
 Port                   Setup slack  Hold slack   Setup tightened   Hold tightened
                                                  by the derates    by the derates
 =====================  ===========  ===========  ================  ================
-``mst0_req_addr[29]``  1.821 ns     0.882 ns     0.231 ns          0.202 ns
-``mst2_req_valid``     0.043 ns     1.350 ns     0.342 ns          0.254 ns
-``tgt1_cpl_data[17]``  2.489 ns     0.341 ns     0.176 ns          0.167 ns
-``tgt3_cpl_valid``     0.073 ns     0.606 ns     0.286 ns          0.184 ns
-``ahb_haddr[3]``       4.017 ns     0.517 ns     0.294 ns          0.086 ns
-``bp_phase``           2.750 ns     0.676 ns     0.178 ns          0.177 ns
-``mst1_cpl_data[5]``   3.280 ns     0.798 ns     0.197 ns          0.195 ns
-``mst0_req_ready``     2.200 ns     1.647 ns     0.248 ns          0.240 ns
-``tgt3_req_valid``     2.901 ns     0.750 ns     0.196 ns          0.193 ns
-``tgt2_req_data[40]``  3.150 ns     0.554 ns     0.184 ns          0.182 ns
-``ahb_hrdata[7]``      8.950 ns     0.356 ns     0.089 ns          0.089 ns
-``ahb_hreadyout``      8.938 ns     0.366 ns     0.090 ns          0.090 ns
+``mst0_req_addr[29]``  1.484 ns     0.835 ns     0.242 ns          0.218 ns
+``mst2_req_valid``     0.135 ns     0.805 ns     0.312 ns          0.192 ns
+``tgt1_cpl_data[17]``  1.752 ns     0.934 ns     0.213 ns          0.200 ns
+``tgt3_cpl_valid``     0.434 ns     0.462 ns     0.276 ns          0.178 ns
+``ahb_haddr[3]``       3.185 ns     1.342 ns     0.344 ns          0.129 ns
+``bp_phase``           2.766 ns     0.669 ns     0.176 ns          0.174 ns
+``mst1_cpl_data[5]``   3.343 ns     0.751 ns     0.191 ns          0.190 ns
+``mst0_req_ready``     2.841 ns     1.119 ns     0.215 ns          0.209 ns
+``tgt3_req_valid``     3.013 ns     0.702 ns     0.188 ns          0.187 ns
+``tgt2_req_data[40]``  3.118 ns     0.585 ns     0.183 ns          0.181 ns
+``ahb_hrdata[7]``      8.821 ns     0.472 ns     0.092 ns          0.092 ns
+``ahb_hreadyout``      8.792 ns     0.497 ns     0.094 ns          0.094 ns
 =====================  ===========  ===========  ================  ================
 
-On these twelve ports the derates tighten the input checks by up to 0.34 ns (setup) and 0.25 ns (hold) at the slow corner, 0.21 ns and 0.16 ns at typical, and 0.14 ns and 0.11 ns at fast.
+On these twelve ports the derates tighten the input checks by up to 0.34 ns (setup) and 0.22 ns (hold) at the slow corner, 0.21 ns and 0.14 ns at typical, and 0.14 ns and 0.09 ns at fast.
 These ports are a sample, and a longer input path is tightened more, by 5% of its delay and of the clock latency.
 For the outputs, a 5% derate on the model's clock-to-output arcs gives back most of the block's own margin.
 
@@ -352,33 +351,33 @@ shift      25 MHz          25 MHz            1              1
 Both pins are static in each mode, and the chip must tie them low in functional operation.
 No chain crosses a clock domain, so no lockup latch is used.
 
-The chains of the hand-off netlist are listed below, as ``final_chains.txt`` gives them for run r7.
+The chains of the hand-off netlist are listed below, as ``final_chains.txt`` gives them for run r10.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, every chain is non-inverting, and the first register takes ``scan_in``.
 
 =====  ======  ==========  ==================================================  =================================================
 Chain  Length  Clock       First register                                      Last register
 =====  ======  ==========  ==================================================  =================================================
-0      1046    clk_core    ``mst3_cpl_data[13]_reg``                           ``u_back_3.u_monitor.retry_count[36]_reg``
-1      1046    clk_core    ``mst3_cpl_addr[4]_reg``                            ``tgt3_cpl_ready_reg``
-2      1046    clk_core    ``u_front_3.u_request_buffer.spare_data[100]_reg``  ``u_back_3.u_monitor.u_tag.count[12]_reg``
-3      1046    clk_core    ``u_front_3.u_request_buffer.spare_data[105]_reg``  ``tgt3_req_valid_reg``
-4      1046    clk_core    ``mst2_cpl_data[35]_reg``                           ``u_back_2.u_monitor.retry_count[67]_reg``
-5      1046    clk_core    ``mst2_cpl_addr[15]_reg``                           ``tgt2_cpl_ready_reg``
-6      1046    clk_core    ``u_front_2.u_request_buffer.spare_data[52]_reg``   ``u_back_2.u_monitor.u_completion.count[11]_reg``
-7      1046    clk_core    ``mst1_cpl_be[2]_reg``                              ``tgt2_req_valid_reg``
-8      1046    clk_core    ``mst1_cpl_data[12]_reg``                           ``u_back_1.swallow_reg``
-9      1046    clk_core    ``u_front_1.u_request_buffer.spare_data[14]_reg``   ``tgt1_cpl_ready_reg``
-10     1046    clk_core    ``u_front_1.u_request_buffer.spare_data[32]_reg``   ``tgt1_req_valid_reg``
-11     1050    clk_core    ``mst0_cpl_data[20]_reg``                           ``u_back_1.u_monitor.retry_count[27]_reg``
-12     1046    clk_core    ``mst0_cpl_data[35]_reg``                           ``u_back_0.u_completion_buffer.count[0]_reg``
-13     1046    clk_core    ``mst0_cpl_addr[28]_reg``                           ``tgt0_cpl_ready_reg``
-14     1037    clk_core    ``u_front_0.u_request_buffer.spare_data[46]_reg``   ``tgt0_req_valid_reg``
-15     383     clk_fabric  ``u_control.config_message[8]_reg``                 ``ahb_irq_reg``
+0      1046    clk_core    ``mst3_cpl_data[44]_reg``                           ``u_back_3.u_monitor.retry_count[66]_reg``
+1      1046    clk_core    ``mst3_cpl_addr[10]_reg``                           ``tgt3_cpl_ready_reg``
+2      1046    clk_core    ``u_front_3.u_request_buffer.spare_data[67]_reg``   ``u_back_3.u_monitor.u_tag.count[8]_reg``
+3      1046    clk_core    ``mst2_cpl_tag[0]_reg``                             ``tgt3_req_valid_reg``
+4      1046    clk_core    ``mst2_cpl_data[25]_reg``                           ``u_back_2.u_monitor.retry_count[9]_reg``
+5      1046    clk_core    ``mst2_cpl_addr[29]_reg``                           ``tgt2_cpl_ready_reg``
+6      1046    clk_core    ``u_front_2.u_request_buffer.spare_data[56]_reg``   ``u_back_2.u_monitor.u_completion.count[12]_reg``
+7      1046    clk_core    ``mst1_cpl_cmd[1]_reg``                             ``tgt2_req_valid_reg``
+8      1046    clk_core    ``mst1_cpl_data[38]_reg``                           ``u_back_1.take_block_reg``
+9      1046    clk_core    ``mst1_cpl_addr[19]_reg``                           ``tgt1_cpl_ready_reg``
+10     1046    clk_core    ``mst1_cpl_addr[30]_reg``                           ``tgt1_req_valid_reg``
+11     1050    clk_core    ``mst0_cpl_be[1]_reg``                              ``u_back_1.u_monitor.retry_count[90]_reg``
+12     1046    clk_core    ``mst0_cpl_data[47]_reg``                           ``u_back_0.u_completion_buffer.count[1]_reg``
+13     1046    clk_core    ``mst0_cpl_addr[22]_reg``                           ``tgt0_cpl_ready_reg``
+14     1037    clk_core    ``u_front_0.u_request_buffer.spare_data[45]_reg``   ``tgt0_req_valid_reg``
+15     383     clk_fabric  ``u_control.config_message[15]_reg``                ``ahb_irq_reg``
 =====  ======  ==========  ==================================================  =================================================
 
 The chains hold 16,068 scan flip-flops in all.
 ``make scan-sim`` with ``SCAN_NETLIST`` set to the hand-off netlist traced all 16 chains in ``final.v``, found them equal to the stitching report, and shifted a pattern through every chain in a Verilator simulation of the netlist.
-On the views of run r7 it passed with no mismatch in 3,710 shift cycles.
+On the views of run r10 it passed with no mismatch in 3,710 shift cycles.
 
 
 8. Integration
@@ -400,8 +399,8 @@ On the views of run r7 it passed with no mismatch in 3,710 shift cycles.
 
 * Metal density, which the sign-off DRC does not check. The GDS holds no fill.
 * The SRAM macros are black boxes to the block's DRC and LVS, and their contents are the kit's.
-* Setup at the slow corner failed by 0.332 ns on 170 endpoints in run r7, hold by 0.011 ns on one SRAM data input at the slow corner, and 11 pins exceeded the slew limit of 1 ns by up to 0.035 ns at the slow corner.
-  The worst setup paths run from the front ends' registered request entries (``fe_request_entry``) into the arbiters' fairness timers.
+* Setup at the slow corner failed by 0.224 ns on 51 endpoints in run r10, and 8 SRAM address and data pins exceeded the SRAM's input slew limit at the slow corner (1.065 ns against 0.595 ns at worst), 6 at typical and 6 at fast.
+  The worst setup paths run from a back end's tag table into the enable of its error record's clock gate.
 * The chip's grid and its IR drop, and the block's IR drop under a dynamic load.
 * The timing models were compared with the block on twelve ports at each corner, not on every port, and they cover the functional mode only.
 * The hand-off SDC was read alone at the slow corner only.

@@ -430,17 +430,18 @@ utilization with scan flip-flops                                51.0%
 The netlist is 1.6 times the planning estimate's cell area, so the core is 1.34 times the planned 3.49 mm2.
 
 The planned 52% after placement and 57% after the clock tree were estimates.
-The figures measured by stage in run r4 (``make signoff`` from a clean checkout, RTL e702ebb) are given below with their cause.
-The project's utilization check holds the starting figure to 46% and the sides to 2:1, and reports the later stages against these figures, rounded, as the expected values.
+The figures measured by stage in run r10 (the release run, ``make signoff`` from a clean checkout) are given below with their cause.
+The project's utilization check holds the starting figure to 46% and the sides to 2:1, and reports the later stages against the figures of run r4, rounded, as the expected values.
 
 ==============================  ========  ==============================================================
 Stage                           Measured  Cause of the step
 ==============================  ========  ==============================================================
 floorplan, before scan          46.0%     synthesized cells and macros
 floorplan, with scan            51.0%     scan flip-flops (+5.0 points)
-placement                       55.1%     port buffers, electrical and setup repair (+4.1 points)
-clock tree                      60.5%     clock buffers, hold buffers and repair (+5.4 points)
-routed, after the ECO stage     61.3%     global-route repair, antenna cells, ECO repair (+0.8 points)
+placement                       55.4%     port buffers, electrical and setup repair (+4.4 points)
+clock tree                      61.1%     clock buffers, hold buffers and repair (+5.7 points)
+routed                          61.5%     global-route repair and antenna cells (+0.4 points)
+after the ECO stage             61.6%     ECO repair (+0.1 points)
 ==============================  ========  ==============================================================
 
 6.2 Lanes
@@ -541,48 +542,56 @@ Leaf clusters hold at most 8 sinks within 100 um, because the kit's fanout limit
 Buffers (``sg13g2_buf_4``, ``_8`` and ``_16``, with an ``sg13g2_buf_16`` root) stand at most 150 um apart, and the tree is sized for Metal5 wires.
 Every clock gate from synthesis drives a subtree of its own, and the gate is a sink of the tree above it, so its registers arrive earlier than the ungated registers around them.
 
-Two steps of the flow deal with that spread.
+The builder splits the sinks of each branch into two equal halves at every level.
+Where the macros leave one half of a region nearly empty, it fills that half with sinks from across the macros, and on the placement of run r7 it hung 188 leaf buffers more than 300 um from their branch, some 1.2 mm away.
+The clock tree stage therefore repairs the tree after it is built (run record 24).
+Each leaf buffer more than 200 um from its branch moves to the nearest buffer of the same tree and depth that drives fewer than 8 loads and whose arrival is at most 0.1 ns later than its own branch's.
+Every sink still more than 400 um from its driver then gets an ``sg13g2_buf_16`` beside it, shared by up to 8 sinks within 100 um.
+The buffers on the way to an SRAM clock pin are left as built, because the builder balances the macros against the registers.
+
+Two more steps of the flow deal with the spread that remains.
 Hold repair after the tree and at global route delays only pins whose setup slack can pay for it, so that hold cells do not take setup slack from paths whose capture register sits behind a later branch.
 The ECO stage then moves the clock of registers that still miss setup, if every register on their clock leaf net has time to spare on its launch paths (useful skew, section 7.3).
 Port registers are left out of that, because the port budgets count from their mean arrival.
 
 A tree designed from the floorplan, with equal trunks to the lanes, the crossbar column and the back-end strip, cut the mean insertion delay from 2.98 to 2.36 ns on the placement of run r4 but left its gated subtrees late (run record 20), so it is not used.
 
-The tree of the release run (run r7) is described below from the project's clock report on its final database, at the slow corner with wires estimated from placement.
+The tree of the release run (run r10) is described below from the project's clock report on its final database, at the slow corner with wires estimated from placement.
 The insertion delay by group of sinks is given below, in ns.
 
 ==============  ===================  ======  ======  ======  ======  ======
 Clock           Group                Pins    Min     Mean    Max     Spread
 ==============  ===================  ======  ======  ======  ======  ======
-``clk_core``    west port registers  1,356   2.854   3.172   3.736   0.881
-``clk_core``    east port registers  1,044   2.962   2.984   3.019   0.057
-``clk_core``    SRAMs                8       3.029   3.105   3.194   0.165
-``clk_core``    lane 0               3,274   2.848   3.060   3.437   0.589
-``clk_core``    lane 1               2,606   2.854   3.086   3.750   0.895
-``clk_core``    lane 2               2,895   2.928   3.072   3.407   0.478
-``clk_core``    lane 3               3,217   2.874   3.054   3.238   0.364
-``clk_core``    crossbar column      1,833   2.881   3.092   3.306   0.425
-``clk_core``    back-end strip       1,860   2.962   3.031   3.288   0.326
-``clk_core``    all registers        15,685  2.848   3.066   3.750   0.902
-``clk_fabric``  AHB port registers   236     1.226   1.339   1.415   0.190
-``clk_fabric``  all registers        383     1.226   1.350   1.418   0.192
+``clk_core``    west port registers  1,356   2.776   3.164   3.359   0.584
+``clk_core``    east port registers  1,044   2.946   2.971   3.024   0.079
+``clk_core``    SRAMs                8       2.934   2.983   3.018   0.085
+``clk_core``    lane 0               3,239   2.776   2.970   3.336   0.561
+``clk_core``    lane 1               2,647   2.798   3.006   3.356   0.559
+``clk_core``    lane 2               2,857   2.841   2.991   3.359   0.519
+``clk_core``    lane 3               3,268   2.806   3.004   3.284   0.477
+``clk_core``    crossbar column      1,864   2.794   2.950   3.239   0.445
+``clk_core``    back-end strip       1,810   2.798   2.969   3.167   0.369
+``clk_core``    all registers        15,685  2.776   2.984   3.359   0.584
+``clk_fabric``  AHB port registers   236     1.244   1.304   1.461   0.217
+``clk_fabric``  all registers        383     1.244   1.327   1.461   0.217
 ==============  ===================  ======  ======  ======  ======  ======
 
-The SRAM clocks arrive 0.036 ns before to 0.128 ns after the register mean, within the report's window of 0.15 ns, which is under a tenth of the read path's margin (section 4.5).
-The west port registers spread over 0.88 ns, and the latest sit in lane 1. The placer leaves west port registers up to 1,742 um from their pins (section 6.3).
-The sign-off holds every port register within 0.5 ns of the mean of its clock's port registers, and in run r7 41 of them miss that by up to 0.218 ns at the slow corner.
+The SRAM clocks arrive 0.051 ns before to 0.034 ns after the register mean, within the report's window of 0.15 ns, which is under a tenth of the read path's margin (section 4.5).
+Before the leaf repair (run r7) the west port registers spread over 0.88 ns and all registers over 0.90 ns, against 0.58 ns for both in r10.
+The sign-off holds every port register within 0.5 ns of the mean of its clock's port registers, and in the sign-off run of r10 the farthest was 0.340 ns away at the slow corner (r7: 0.718 ns).
+One register clock pin behind the gated header clock of front end 3's completion buffer sees 164 ps of slew at the typical corner against 150 ps, because the leaf repair hung two of its new buffers on that pin's leaf net, about 520 um from its driver (run record 25).
 The clock cells and the hold cells of the release run by region are given below.
 
 ============  ============  ==========  =============  ==========  =============
 Region        Buffers       Inverters   Area (um2)     Hold cells  Area (um2)
 ============  ============  ==========  =============  ==========  =============
-lane 0        984           151         45,284         1,126       18,387
-lane 1        841           150         38,467         1,244       20,310
-lane 2        881           156         40,748         966         15,774
-lane 3        893           161         41,401         968         15,803
-crossbar      570           87          26,343         402         6,564
-back end      403           70          18,701         77          1,257
-total         4,572         775         210,944        4,783       78,097
+lane 0        1,019         145         46,980         725         11,839
+lane 1        861           152         39,899         705         11,512
+lane 2        861           152         39,853         821         13,407
+lane 3        937           166         43,433         934         15,250
+crossbar      576           85          26,430         270         4,409
+back end      403           68          18,650         202         3,299
+total         4,657         768         215,246        3,657       59,716
 ============  ============  ==========  =============  ==========  =============
 
 The buffers and inverters are the cells of the clock nets, and the hold cells are the delay cells that hold repair inserted.
@@ -627,7 +636,10 @@ The request crossbar is 120 bits wide per port and spans the full height over ei
 The completion arbiter works on registered tag lookups, so the lookup and the arbitration take a cycle each.
 The arbiter grants from registered requests in one cycle.
 
-As built, the longest paths after routing are the error capture (a back end's tag table into the ``error_record`` registers), the arbiters' fairness timers (a front end's request entry or a back end's ``hold_master`` into ``fairness_count``, about 25 to 30 levels of logic), and the input links' select logic (``mst*_req_valid`` into every ``head`` and ``spare_data`` register bit).
+As built, the longest paths after routing are the error capture of a back end (its tag table's ``state`` into the enable of the ``error_record`` clock gate and into the ``error_record`` registers), the input links' select logic (``head_pointer`` and ``mst*_req_valid`` into every ``head`` and ``spare_data`` register bit), and the SRAM inputs whose drivers sit far from the macro.
+In the release run (run r10) they miss setup by up to 0.224 ns on 51 endpoints at the slow corner.
+The enable of a clock gate must arrive before the gate's own clock, which is a level earlier than the registers' clock, so the error capture loses that level.
+Before the ECO stage the arbiters' decision paths (a front end's request entry into ``grant``, ``round_mask``, ``slot_pending`` and ``cap_count``, about 30 levels of logic) were the worst at global route, and run record 26 shortens them.
 The error record and the fairness timers launch paths with 1 to 5 ns to spare, so the ECO stage gives them useful skew.
 Each clock leaf net that feeds a register still missing setup after sizing gets up to four ``sg13g2_buf_8`` after its driver, as long as every register on the net keeps the added delay and 0.2 ns more on its own launch paths and none takes or drives a port.
 

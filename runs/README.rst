@@ -90,6 +90,17 @@ r7     eco           -0.332    -19.4     -0.011   0         0            61.9%
 r8     cts           -0.083    -0.1      met      --        --           61.3%
 r8     global route  -0.470    -109.0    -0.049   0         --           61.8%
 t9     cts           -0.083    -0.1      met      --        --           61.1%
+r9     place         -0.154    -1.6      --       --        --           55.4%
+r9     cts           -0.092    -0.2      --       --        --           61.1%
+r9     global route  -0.173    -5.8      met      0         --           61.5%
+r10    place         -0.154    -1.6      --       --        --           55.4%
+r10    cts           -0.092    -0.2      met      --        --           61.1%
+r10    global route  -0.173    -5.8      met      0         --           61.5%
+r10    route         -0.807    -81.9     -0.021   0         0            61.5%
+r10    eco_1         -0.598    -7.8      -0.124   0         0            61.6%
+r10    eco           -0.224    -3.2      met      0         0            61.6%
+a1     global route  -0.105    -3.4      -0.090   0         --           61.7%
+a2     global route  -3.040    -66.5     -0.015   0         --           61.8%
 =====  ============  ========  ========  =======  ========  ===========  ======
 
 Run r2 used a channel of 80 um between the SRAMs of a lane and stopped at
@@ -122,6 +133,18 @@ Runs r8 and t9 build the clock tree again on the placed database of r7
 with the leaf repair of record 24, r8 with a first version of the script
 that made the SRAM clocks late, on to global routing, and t9 with the
 final one.
+Run r9 is ``make signoff`` from a clean clone of commit 4ed3bea (the
+fairness timer cleared by the grant alone, and the leaf repair) on eight
+threads. The machine it ran on was replaced during detailed routing, which
+ended the run and lost its build folder, so only the figures read from its
+stage reports before then are given. Its hold figure at the clock tree was
+not read.
+Run r10 is the release run, ``make signoff`` from a clean clone of commit
+2c5bd89 that was restarted at its ECO stage with commit 53d6dc9 (record 25).
+Its rows are read as those of r7, and its eco row gives the sign-off
+command's setup and hold.
+Runs a1 and a2 take the old and the rewritten retry arbiter through the
+flow to global route on four threads (record 26).
 
 Synthesis runs
 --------------
@@ -170,16 +193,18 @@ Record                                Decision
 ``22_eco_rounds.rst``                 two ECO rounds, useful skew and hold repair that keeps setup (r6t)
 ``23_release_r7.rst``                 release run r7, make signoff from a clean clone
 ``24_clock_leaf_repair.rst``          clock leaves moved to their nearest branch (t9)
+``25_release_r10.rst``                release run r10, make signoff from a clean clone
+``26_arbiter_decision_path.rst``      the arbiter picks from every pool at once (a1, a2)
 ====================================  ============================================================
 
 ``p08_placement_density.png`` is the placement density of p08 after
 detailed placement, in 40 um bins, with the eight SRAMs at the west edge and
 the pins on all four sides. ``r3_layout.png``, ``r4_layout.png`` and
 ``r6_layout.png`` are the routed blocks of r3, r4 and r6 without their supply
-nets. ``r6_placement_density.png`` is the placement density of r6, and
+nets, and ``r7_layout.png`` and ``r10_layout.png`` those of the release runs r7 and r10. ``r6_placement_density.png`` is the placement density of r6, and
 ``r6_lane2_channel.png`` the routed SRAM channel of lane 2 in r6. The die of both is
 3,081.12 x 1,553.58 um, fixed at RTL freeze, and its floorplan counted 46.0% (51.0% with scan flops).
 
-``signoff.csv`` holds the main figures of the whole sign-off run of r7. It
+``signoff.csv`` holds the main figures of the whole sign-off run of r10. It
 is written by ``signoff run --record``, which ``make signoff`` calls, and
 the record check compares later runs with it.

@@ -8,67 +8,62 @@ A 32-bit AHB-Lite slave on the 50 MHz fabric clock holds the configuration and t
 The core runs at 133.33 MHz, twice the backplane rate, so each SRAM alternates a write slot and a read slot.
 The same RTL with the sky130 wrappers is synthesized as the reference level `cerium_xbar_sky130`.
 
-![Routed layout of run r7](runs/r7_layout.png)
+![Routed layout of run r10](runs/r10_layout.png)
 
 The block is **not signed off**.
-Release 1.0 is built by run r7, `make signoff` from a clean checkout of the RTL and flow of commit 2cd550d, whose sign-off run ends SIGNOFF FAIL on setup, hold, slew and clock skew at the port registers, with DRC and LVS clean (`runs/23_release_r7.rst`).
+Release 1.0 is commit 53d6dc9, built by run r10, `make signoff` from a clean checkout, whose sign-off run ends SIGNOFF OPEN: 26 checks pass, DRC and LVS among them, and setup, slew at the SRAM inputs and one clock pin's slew stay open (`runs/25_release_r10.rst`).
 The list of open items is in `signoff/pending`, and the figures below say where each target stands.
+Commit 16d6701 after the release rewrites the retry arbiter's decision logic without changing its cycle behaviour (`runs/26_arbiter_decision_path.rst`); it has been taken to global route, not through `make signoff`.
 
 ## Targets and results
 
 The table below gives each target of the specification against the latest measured figure, with the run that gave it.
-Sign-off figures marked r7 come from the release run (`runs/23_release_r7.rst`), RTL aac80a1 and flow 2cd550d, and those marked r4 from the earlier whole sign-off run (`runs/16_signoff_r4.rst`) where r7 gives no figure.
-Bench figures come from the sign-off run of r7.
+Figures marked r10 come from the release run (`runs/25_release_r10.rst`) at commit 53d6dc9, and bench figures from its sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, four disjoint pairs | at least 2,100 MB/s | 2,133.3 MB/s | r7, bench, test=workload |
-| Posted write latency, west to east | at most 9 core cycles | 8 (6 without a switch of target) | r7, bench, test=latency |
-| Completion latency, east to west | at most 9 core cycles | 6 | r7, bench, test=latency |
-| Core clock setup, placed, slow corner | at least -0.375 ns (5% of 7.5 ns) | -0.110 ns (TNS -1.4 ns) | r7, place |
-| Core clock setup, routed, slow corner | met | -0.332 ns, 170 endpoints (TNS -19.4 ns); best -0.263 ns in r6 and -0.264 ns in r4 | r7, sign-off |
-| Hold, every corner and mode | met | -0.011 ns on one SRAM data input at the slow corner, func and shift; met at typical and fast | r7, sign-off |
-| Fabric clock, routed | met | met | r7, sign-off |
-| Starting utilization | 46% | 46.0% (55.3% placed, 60.9% after the tree, 61.9% final) | r7, `make utilization` |
+| Throughput, four disjoint pairs | at least 2,100 MB/s | 2,133.3 MB/s | r10, bench, test=workload |
+| Posted write latency, west to east | at most 9 core cycles | 8 (6 without a switch of target) | r10, bench, test=latency |
+| Completion latency, east to west | at most 9 core cycles | 6 | r10, bench, test=latency |
+| Core clock setup, placed, slow corner | at least -0.375 ns (5% of 7.5 ns) | -0.154 ns (TNS -1.6 ns) | r10, place |
+| Core clock setup, routed, slow corner | met | -0.224 ns, 51 of 32,945 endpoints (TNS -3.18 ns); r7 -0.332 ns | r10, sign-off |
+| Hold, every corner and mode | met | met, +0.048 ns at worst | r10, sign-off |
+| Fabric clock, routed | met | met | r10, sign-off |
+| Starting utilization | 46% | 46.0% (55.4% placed, 61.1% after the tree, 61.6% final) | r10, `make utilization` |
 | Outline, about 2:1 | fixed at RTL freeze | core 3,060.96 x 1,530.90 um, die 3,081.12 x 1,553.58 um (4.787 mm2) | freeze, e702ebb |
-| Cell count | planned 31,000, size check at 1.5 x 62,000 | 75,733 synthesized at `DTT_ENTRIES` = 4, 120,884 placed without fill | r7, sign-off and final |
-| Port registers near the mean clock arrival | within 0.5 ns of their mean (sign-off bound) | 0.718 ns at the slow corner, 41 of 2,407 port registers over; clock slew 177.9 ps against 150 ps on 4 pins at typical | r7, sign-off |
-| Static IR drop | at most 3% per rail | 0.27% on VDD, 0.28% on VSS | r7, sign-off |
-| Power, workload run | no bound | 146.6 mW (r4: 140.4 mW) | r7, sign-off |
-| Slew, capacitance and fanout | within the kit's and the SRAM's limits | slew over 1 ns on 11 pins at the slow corner (1.035 ns worst), capacitance and fanout met | r7, sign-off |
-| DRC, LVS, antennas, routing | clean | DRC clean (density not checked), LVS 10 of 10 items, antennas and routing clean | r7, sign-off |
-| Mutants caught | 85% of all, 70% in control | 93.3% (28 of 30) and 85% in control | r7 RTL, reference sign-off run |
-| Coverage, lines and branches | at least 90% | 99.3% and 98.6% | r7 RTL, reference sign-off run |
-| Sky130 reference | no unmapped cells, same bench | 66,320 cells, all 10 function and logic checks pass | r7 RTL, reference sign-off run |
-| Log comparison, reference against IHP netlist | beat for beat | 48 of 48 runs equal, 281,520 beats | r7, `make compare-logs` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed, clocks failed, slack and electrical open | r7, sign-off |
+| Cell count | planned 31,000, size check at 1.5 x 62,000 | 76,251 synthesized at `DTT_ENTRIES` = 4, 120,715 placed standard cells without fill | r10, sign-off and final |
+| Port registers near the mean clock arrival | within 0.5 ns of their mean (sign-off bound) | met: every port register within 0.5 ns of its mean at every corner (0.340 ns at the slow corner, r7 0.718 ns); clock slew 163.7 ps against 150 ps on 1 of 16,068 clock pins at typical | r10, sign-off |
+| Static IR drop | at most 3% per rail | 0.19% on VDD, 0.18% on VSS | r10, sign-off |
+| Power, workload run | no bound | 147.3 mW (r7: 146.6 mW) | r10, sign-off |
+| Slew, capacitance and fanout | within the kit's and the SRAM's limits | slew over the SRAM's input limit on 8 SRAM address and data pins at the slow corner (1.065 ns against 0.595 ns), 6 at typical and fast; capacitance and fanout met | r10, sign-off |
+| DRC, LVS, antennas, routing | clean | DRC clean (density not checked), LVS 10 of 10 items, antennas and routing clean | r10, sign-off |
+| Mutants caught | 85% of all, 70% in control | 93.3% (28 of 30) and 80% in control (16 of 20) | r10, sign-off |
+| Coverage, lines and branches | at least 90% | 99.3% and 98.6% | r10, sign-off |
+| Sky130 reference | no unmapped cells, same bench | 66,451 cells, all 10 function and logic checks pass, gatesim 24 of 24 | r10, reference sign-off run |
+| Log comparison, reference against IHP netlist | beat for beat | 48 of 48 runs equal, 281,520 beats | r10, `make compare-logs` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed, slack, clocks and electrical open | r10, sign-off |
 
 ## Status
 
 Closed: the specification, the interface specification, the review table, both Murphi protocol models (`make model`), the full RTL at 4 DTT entries and its testbench, and the flow from synthesis through clock tree, routing, the ECO stage, GDS and the hand-off views (`make views`, with their checks).
-The RTL was frozen at commit e702ebb. After freeze the retry arbiter changed twice for review findings R29 and R36 (repeat grants up to the burst cap, commit 5ec1c9a, and round membership under the cap, commit aac80a1), each with its reason in the commit message.
+The RTL was frozen at commit e702ebb. After freeze the retry arbiter changed for review findings R29 and R36 (repeat grants up to the burst cap, commit 5ec1c9a, and round membership under the cap, commit aac80a1), its fairness timers are cleared by the grant alone (commit e4349a0, cycle for cycle the same), and its decision logic was rewritten after the release (commit 16d6701, proven equal register for register), each with its reason in the commit message.
 The outline was fixed at freeze (`flow/config.mk`), and coverage runs in CI.
 
-Run r7 (record 23) is the release run: `make signoff` from a clean checkout, with `signoff run signoff/cerium_xbar.toml --record` in both modes at the slow, typical and fast corners, the sky130 reference's `--only function,logic` run, and the project's own checks.
-It began at commit 412b7ff, and the flow commits up to 2cd550d reached it before the stages that read them, so it equals a clean run of 2cd550d on eight threads.
-Later commits change documents and the clock report's settings only, and a clean `make signoff` of the release commit rebuilds r7's database.
+Run r10 (record 25) is the release run: `make signoff` from a clean checkout, with `signoff run signoff/cerium_xbar.toml --record` in both modes at the slow, typical and fast corners, the sky130 reference's `--only function,logic` run, and the project's own checks.
+It began at commit 2c5bd89, its first ECO round stopped on a scripting fault, and commit 53d6dc9, which changes only `flow/eco.tcl`, was pulled before the stage ran again, so r10 equals a clean run of 53d6dc9 on eight threads.
 
-Changes since r4, each with its run:
+Changes since r7, each with its run:
 
-- The east and north port registers and the SRAM read data cells are placed at their pins before global placement (record 19). The longest east pin-to-register distance fell from 2,218 um to 94 um, and no SRAM data output drives a buffer or exceeds 64 fF (r7, sign-off).
-- The flow reads the SDC after the wires, so that it takes the same reference register for the port budgets as sign-off, and the finish stage's figures equal sign-off's (r7: -0.332 ns in both).
-- Via cuts of different nets are kept 0.23 um apart, because the sign-off LVS extraction merges cuts at the kit's minimum 0.22 um; that was r4's one short (record 18).
-- The utilization check holds the starting 46% and the 2:1 sides, and reports the later stages against the figures measured in r4.
-- Hold repair keeps setup slack: allowed to spend it, it took the clock tree stage of RTL aac80a1 from 0.000 to -1.571 ns, and kept it ends at -0.055 ns with hold met (record 22).
-- The ECO stage runs two rounds on extracted wires, its setup repair inserts no buffers (r6's strung 24 in a row), every net left over its slew or capacitance limit gets a strong buffer, and registers that still miss setup with time to spare on their launch paths take their clock later by buffers on their clock leaf net (record 22). Slew misses fell from 101 pins in r6 to 11 in r7.
+- The clock tree stage moves each leaf buffer more than 200 um from its branch to the nearest buffer of its tree at the same depth, and gives sinks more than 400 um from their driver a buffer beside them (record 24). The port registers' largest distance from their mean fell from 0.718 to 0.340 ns at the slow corner, within the sign-off's 0.5 ns (r10).
+- The fairness timers are cleared by the grant alone, which takes them, 92 of r7's 170 failing endpoints, off the arbiters' decision path.
+- The ECO stage keeps every register that a data port reaches off its useful skew and sizes again after the skew step. Setup at sign-off went from -0.332 ns on 170 endpoints (r7) to -0.224 ns on 51, and hold from -0.011 ns to met.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup: -0.332 ns on 170 endpoints in r7, worst from the front ends' registered request entries (`fe_request_entry`) into the arbiters' fairness timers through about 30 levels of logic. The best sign-off figure is -0.263 ns (r6, RTL 5ec1c9a).
-- Hold: -0.011 ns on one SRAM data input at the slow corner in r7.
-- Slew: 11 pins over 1 ns at the slow corner in r7 (1.035 ns worst). The worst is a 1 mm net (0.30 pF) from a completion buffer register of front end 1 to a buffer at the west edge, driven by the register alone; the others were not examined.
-- The west port registers and the SRAM input drivers are left to the placer: held at their pins they overflowed global routing (record 19). The longest west pin-to-register distance is 1,742 um, and the west port registers' clock spreads over 0.88 ns.
-- The clock tree built from the floorplan (record 20) is not in the flow, because its unbalanced gated subtrees lost 0.3 ns of setup.
+- Setup: -0.224 ns on 51 endpoints in r10, worst from back end 2's tag table into the enable of its error record's clock gate, which must arrive a clock level before the registers' own clock.
+- Slew: 8 SRAM address and data pins over the SRAM's input limit at the slow corner, on drivers that the placer leaves up to 739 um from their macro in lanes 2 and 3.
+- Clock slew: one register clock pin behind a gated header clock of front end 3 sees 176 ps at the typical corner against 150 ps, on a leaf net to which the leaf repair added two far buffers.
+- The west port registers and the SRAM input drivers are left to the placer: held at their pins they overflowed global routing (record 19). The longest west pin-to-register distance is 1,477 um.
 - Parking holds no grant (review finding R38), which the specification states as a deviation.
 
 ## Build and test
