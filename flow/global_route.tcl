@@ -45,6 +45,18 @@ repair_setup_and_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route.congestion_repair.rpt
+
+# The incremental route after repair took some nets round the lane 2
+# channel, and in runs a2 and r11 one o21ai_1 drove 0.35 pF with 5 ns of
+# slew (-3.04 ns), so slew and capacitance are repaired once more on the
+# new routes
+estimate_parasitics -global_routing
+hold_mode_pins 0
+repair_design -match_cell_footprint
+hold_mode_pins 1
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 check_placement -verbose -report_file_name $build/reports/global_route.check_placement.txt
 
 # ----------------------------------------------------------------------------
