@@ -29,7 +29,7 @@ export CORE_WIDTH CORE_HEIGHT DIE_MARGIN MACRO_WEST_GAP MACRO_CHANNEL
 export MACRO_BACK_GAP MACRO_HALO_X MACRO_HALO_Y PIN_ORDER SCAN_CHAINS ROUTING_LAYERS
 export PLACE_DENSITY TIMING_DRIVEN REPEATER_DONT_USE
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_WIRE_LAYER CTS_LEAF_REACH CTS_LEAF_WINDOW CTS_SINK_REACH HOLD_MARGIN
-export FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS ECO_SLEW_MARGIN ECO_DRIVE_BUFFER
+export FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS ECO_SLEW_MARGIN ECO_DRIVE_BUFFER ECO_CLOCK_SLEW ECO_MACRO_SLEW
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -58,7 +58,7 @@ settings_global_route = HOLD_MARGIN REPEATER_DONT_USE ANTENNA_CELL
 inputs_route        = $(BUILD)/global_route.odb $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/route.tcl
 settings_route      = FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
 inputs_eco_1        = $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/eco.tcl
-settings_eco_1      = HOLD_MARGIN ECO_SLEW_MARGIN ECO_DRIVE_BUFFER REPEATER_DONT_USE FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
+settings_eco_1      = HOLD_MARGIN ECO_SLEW_MARGIN ECO_DRIVE_BUFFER ECO_CLOCK_SLEW ECO_MACRO_SLEW CTS_LEAF_REACH CTS_ROOT_BUFFER REPEATER_DONT_USE FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
 inputs_eco          = $(BUILD)/eco_1.odb $(BUILD)/eco_1.spef $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/eco.tcl
 settings_eco        = $(settings_eco_1)
 inputs_finish       = $(BUILD)/eco.odb $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/finish.tcl

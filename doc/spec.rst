@@ -552,6 +552,7 @@ The buffers on the way to an SRAM clock pin are left as built, because the build
 Two more steps of the flow deal with the spread that remains.
 Hold repair after the tree and at global route delays only pins whose setup slack can pay for it, so that hold cells do not take setup slack from paths whose capture register sits behind a later branch.
 The ECO stage then moves the clock of registers that still miss setup, if every register on their clock leaf net has time to spare on its launch paths (useful skew, section 7.3).
+It also splits a leaf net whose clock pin slew passes 0.16 ns at the slow corner, by moving the sinks more than 200 um from the driver behind a new ``sg13g2_buf_16`` beside it, since the sign-off limit of 150 ps at typical reads about 1.3 times higher at slow.
 Port registers are left out of that, because the port budgets count from their mean arrival.
 
 A tree designed from the floorplan, with equal trunks to the lanes, the crossbar column and the back-end strip, cut the mean insertion delay from 2.98 to 2.36 ns on the placement of run r4 but left its gated subtrees late (run record 20), so it is not used.
@@ -642,6 +643,10 @@ The enable of a clock gate must arrive before the gate's own clock, which is a l
 Before the ECO stage the arbiters' decision paths (a front end's request entry into ``grant``, ``round_mask``, ``slot_pending`` and ``cap_count``, about 30 levels of logic) were the worst at global route, and run record 26 shortens them.
 The error record and the fairness timers launch paths with 1 to 5 ns to spare, so the ECO stage gives them useful skew.
 Each clock leaf net that feeds a register still missing setup after sizing gets up to four ``sg13g2_buf_8`` after its driver, as long as every register on the net keeps the added delay and 0.2 ns more on its own launch paths and none takes or drives a port.
+A clock gate whose enable still misses setup gets up to four ``sg13g2_buf_8`` on its own clock pin under the same condition for the registers it gates.
+
+The SRAM inputs have a slew limit of 0.595 ns at the slow corner, a third of the cells' limit, and a long route to an input can break it after repair.
+The ECO stage buffers such an input beside the macro pin rather than after its driver, and it also takes every SRAM input over 0.45 ns, because routing the nets around it again can push an input that was just under the limit over it.
 
 
 8. Throughput

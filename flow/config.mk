@@ -96,3 +96,9 @@ ROUTE_ITERATIONS     = 64
 # ----------------------------------------------------------------------------
 ECO_SLEW_MARGIN      = 10
 ECO_DRIVE_BUFFER     = sg13g2_buf_8
+# Clock pin slew at slow above which a leaf net is split: the sign-off limit
+# is 150 ps at typical, and r10's one pin over it read 1.28 times that at slow
+ECO_CLOCK_SLEW       = 0.16
+# SRAM input slew at slow above which the net is buffered beside the pin,
+# 0.145 ns under the macro's limit of 0.595 ns
+ECO_MACRO_SLEW       = 0.45

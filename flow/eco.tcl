@@ -9,6 +9,7 @@ open_checkpoint $from both $build/$from.spef
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -23,7 +24,8 @@ proc cell_states {} {
     return $states
 }
 
-# Nets over their slew or capacitance limit, with the mode pins free
+# Nets over their slew or capacitance limit, with the mode pins free, and
+# the pins that break it
 proc electrical_violators {} {
     set nets {}
     hold_mode_pins 0
@@ -39,8 +41,13 @@ proc electrical_violators {} {
         if {[llength $pin] == 0} {
             set pin [get_ports $name]
         }
-        set net [get_nets -of_objects $pin]
-        dict set nets [[sta::sta_to_db_net $net] getName] $net
+        set net  [get_nets -of_objects $pin]
+        set key  [[sta::sta_to_db_net $net] getName]
+        set pins {}
+        if {[dict exists $nets $key]} {
+            set pins [lindex [dict get $nets $key] 1]
+        }
+        dict set nets $key [list $net [concat $pins [list $name]]]
     }
     return $nets
 }
@@ -156,6 +163,119 @@ dict for {leaf clock_pin} $clock_pins {
 }
 utl::report "ECO: $count clock buffers for useful skew"
 
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# A gate's enable must arrive before the gate's own clock, which runs a level
+# ahead of its registers. A gate that misses setup gets up to four buffers on
+# its clock pin alone, which delays its registers too, while every one of
+# them keeps 0.2 ns more than the added delay on its launch paths and none is
+# a port register.
+proc gated_registers {gate} {
+    set registers {}
+    set front [list [get_nets -of_objects [get_pins $gate/GCLK]]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $load]
+                set name [get_full_name $cell]
+                if {[llength [get_pins -quiet $name/Q]]} {
+                    lappend registers $name
+                } elseif {[regexp {^sg13g2_buf_} [get_property $cell ref_name]]} {
+                    lappend next [get_nets -of_objects [get_pins $name/X]]
+                }
+            }
+        }
+        set front $next
+    }
+    return $registers
+}
+
+# Least setup slack at the gated registers' outputs, or nothing if one of
+# them is a port register
+proc gate_spare {gate} {
+    set spare 1e9
+    foreach name [gated_registers $gate] {
+        if {[dict exists $::port_registers $name]} {
+            return {}
+        }
+        set spare [expr {min($spare, [get_property [get_pins $name/Q] slack_max])}]
+    }
+    return $spare
+}
+
+set gates {}
+foreach path [find_timing_paths -path_group clk_core -path_delay max -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max 0.0] {
+    set pin [$path pin]
+    if {[regexp {/GATE$} [get_full_name $pin]]} {
+        dict set gates [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+set count 0
+foreach gate [dict keys $gates] {
+    for {set step 0} {$step < 4} {incr step} {
+        set late  [get_property [get_pins $gate/GATE] slack_max]
+        set spare [gate_spare $gate]
+        if {$late >= 0 || $spare eq "" || $spare < 0.2 - $late} {
+            break
+        }
+        incr count
+        lassign [center [[sta::sta_to_db_inst [get_cells $gate]] getBBox]] x y
+        insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net [get_nets -of_objects [get_pins $gate/CLK]] \
+            -load_pins [get_pins $gate/CLK] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${to}_gate_$count -net_name ${to}_gate_net_$count
+    }
+}
+utl::report "ECO: $count clock buffers ahead of clock gates"
+
+# ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+# The clock leaf repair can leave a leaf net with sinks far from its driver.
+# Where a clock pin's slew at the slow corner passes ECO_CLOCK_SLEW, the
+# sinks further than CTS_LEAF_REACH from the driver move behind a new tree
+# buffer beside it.
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set slow_clock_nets {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+        set net [get_nets -of_objects $pin]
+        dict set slow_clock_nets [get_full_name $net] $net
+    }
+}
+set reach [expr {$::env(CTS_LEAF_REACH) * $dbu}]
+set count 0
+dict for {name net} $slow_clock_nets {
+    set source [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $source] != 1} {
+        continue
+    }
+    set origin [center [[sta::sta_to_db_pin $source] getBBox]]
+    set far    {}
+    set near   0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[distance [center [[sta::sta_to_db_pin $pin] getBBox]] $origin] > $reach} {
+            lappend far $pin
+        } else {
+            incr near
+        }
+    }
+    if {![llength $far] || !$near} {
+        continue
+    }
+    incr count
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net $net -load_pins $far \
+        -location [list [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]] \
+        -buffer_name ${to}_clock_$count -net_name ${to}_clock_net_$count
+    utl::report "ECO: [llength $far] far sinks of $name move behind a new buffer"
+}
+utl::report "ECO: $count clock leaf nets split"
+
 # Sizing again, on the paths that the later clocks moved
 set_dont_use $::env(REPEATER_DONT_USE)
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
@@ -178,14 +298,76 @@ hold_mode_pins 1
 # route, keeps its violation. Such a net gets a strong buffer after its
 # driver and is routed again. Its diodes stay, because destroying them during
 # incremental routing crashed the next antenna repair.
+#
+# An SRAM input is buffered beside the pin instead, because its limit is a
+# third of the cells' and a long route still reaches it after a buffer at the
+# driver. Inputs over ECO_MACRO_SLEW are taken too: in a trial round on r10,
+# an input 0.1 ns under the limit went over it once its neighbours were
+# routed again.
+proc macro_input_pins {} {
+    set pins {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {[$iterm getNet] ne "NULL"} {
+                dict set pins [get_full_name $pin] [list $pin $iterm]
+            }
+        }
+    }
+    return $pins
+}
+
+proc macro_slew_nets {macro_pins} {
+    set nets {}
+    dict for {name entry} $macro_pins {
+        lassign $entry pin iterm
+        if {[get_property $pin slew_max] > $::env(ECO_MACRO_SLEW)} {
+            dict set nets [[$iterm getNet] getName] [list [get_nets -of_objects $pin] {}]
+        }
+    }
+    return $nets
+}
+
+set macro_pins [macro_input_pins]
+set leftover   [electrical_violators]
+dict for {name entry} [macro_slew_nets $macro_pins] {
+    if {![dict exists $leftover $name]} {
+        dict set leftover $name $entry
+    }
+}
+
 set rerouted {}
 set count 0
-dict for {name net} [electrical_violators] {
+dict for {name entry} $leftover {
+    set net [lindex $entry 0]
     dict set rerouted $name [sta::sta_to_db_net $net]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set pin_name [get_full_name $pin]
+        if {![dict exists $macro_pins $pin_name] || [get_property $pin slew_max] <= $::env(ECO_MACRO_SLEW)} {
+            continue
+        }
+        lassign [center [[lindex [dict get $macro_pins $pin_name] 1] getBBox]] x y
+        lappend pins $pin
+        incr sum_x $x
+        incr sum_y $y
+    }
     incr count
-    insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net $net \
-        -buffer_name ${to}_drive_$count -net_name ${to}_drive_net_$count
-    utl::report "ECO: $name gets a buffer after its driver"
+    if {[llength $pins]} {
+        set location [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]]
+        insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net $net -load_pins $pins -location $location \
+            -buffer_name ${to}_pin_$count -net_name ${to}_pin_net_$count
+        utl::report "ECO: $name gets a buffer beside [llength $pins] SRAM pins"
+    } else {
+        insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net $net \
+            -buffer_name ${to}_drive_$count -net_name ${to}_drive_net_$count
+        utl::report "ECO: $name gets a buffer after its driver"
+    }
 }
 detailed_placement
 
