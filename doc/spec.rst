@@ -639,7 +639,7 @@ The arbiter grants from registered requests in one cycle.
 
 As built, the longest paths after routing are the error capture of a back end (its tag table's ``state`` into the enable of the ``error_record`` clock gate and into the ``error_record`` registers), the input links' select logic (``head_pointer`` and ``mst*_req_valid`` into every ``head`` and ``spare_data`` register bit), and the SRAM inputs whose drivers sit far from the macro.
 In the release run (run r10) they miss setup by up to 0.224 ns on 51 endpoints at the slow corner.
-The enable of a clock gate must arrive before the gate's own clock, which is a level earlier than the registers' clock, so the error capture loses that level.
+The error record is loaded through a data enable and not a clock gate, because a gate's enable must arrive a clock tree level ahead of the registers it gates and the error capture's enable is among the latest signals of a back end.
 Before the ECO stage the arbiters' decision paths (a front end's request entry into ``grant``, ``round_mask``, ``slot_pending`` and ``cap_count``, about 30 levels of logic) were the worst at global route, and run record 26 shortens them.
 The error record and the fairness timers launch paths with 1 to 5 ns to spare, so the ECO stage gives them useful skew.
 Each clock leaf net that feeds a register still missing setup after sizing gets up to four ``sg13g2_buf_8`` after its driver, as long as every register on the net keeps the added delay and 0.2 ns more on its own launch paths and none takes or drives a port.

@@ -744,15 +744,13 @@ module cx_target_back #(
     end
   end
 
-  cx_gated_register #(
-    .WIDTH ($bits(error_t))
-  ) u_error_record (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .enable    (error_load),
-    .d         (error_next),
-    .q         (error_record)
-  );
+  // The record is loaded through a data enable, not a clock gate, because
+  // error_load is late and a gate's enable must arrive a tree level earlier
+  always_ff @(posedge clk) begin
+    if (error_load) begin
+      error_record <= error_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
