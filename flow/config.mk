@@ -102,3 +102,6 @@ ECO_CLOCK_SLEW       = 0.16
 # SRAM input slew at slow above which the net is buffered beside the pin,
 # 0.145 ns under the macro's limit of 0.595 ns
 ECO_MACRO_SLEW       = 0.45
+# Driver slew at slow above which a net on a failing setup path is buffered:
+# the kit's limit is 2.5 ns, and well-buffered nets stay under 0.7 ns
+ECO_PATH_SLEW        = 1.0

@@ -80,6 +80,29 @@ estimate_parasitics -placement
 read_corner_spef $build/$from.spef both
 report_stage_timing ${to}_before
 
+# A net on a path that misses setup on its extracted wires, driven with more
+# than ECO_PATH_SLEW, is a long route. Sizing its driver takes it off its
+# extracted wires and onto a placement estimate that hides the detour, so
+# the net is found here and buffered after its driver with the leftovers.
+proc slow_path_nets {} {
+    set nets {}
+    foreach path_end [find_timing_paths -path_group clk_core -path_delay max -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max 0.0] {
+        foreach pin [[$path_end path] pins] {
+            if {![string match */* [get_full_name $pin]] || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            if {[get_property $pin slew_max] > $::env(ECO_PATH_SLEW)} {
+                set net [get_nets -of_objects $pin]
+                dict set nets [[sta::sta_to_db_net $net] getName] [list $net {}]
+            }
+        }
+    }
+    return $nets
+}
+
+set slow_nets [slow_path_nets]
+
 # Electrical, setup and hold repair. Setup repair removes no buffers here:
 # incremental global routing stopped on joining the routes of a removed
 # buffer's two nets (GRT-0703). It inserts none either, because on the
@@ -333,6 +356,12 @@ proc macro_slew_nets {macro_pins} {
 
 set macro_pins [macro_input_pins]
 set leftover   [electrical_violators]
+dict for {name entry} $slow_nets {
+    if {![dict exists $leftover $name]} {
+        dict set leftover $name $entry
+        utl::report "ECO: $name is on a failing path with its driver's slew over $::env(ECO_PATH_SLEW) ns"
+    }
+}
 dict for {name entry} [macro_slew_nets $macro_pins] {
     if {![dict exists $leftover $name]} {
         dict set leftover $name $entry
