@@ -291,7 +291,7 @@ The findings, their fixes and the test or run that covers each are given below.
    * - R32
      - At the slow corner 60 SRAM data outputs drive up to 108.7 fF against the macro's 64 fF, and three data inputs see 0.59 ns of slew at typical against 0.476 ns.
      - serious
-     - The read data gates and registers are placed at their pins in the channel, found by query from the macro pins, before global placement. The drivers of the SRAM inputs are left to the placer, for the same overflow as the west ports.
+     - The read data gates and registers are placed at their pins in the channel, found by query from the macro pins, before global placement. The drivers of the SRAM inputs are left to the placer, for the same overflow as the west ports, and the ECO stage buffers every SRAM input over 0.45 ns at slow beside its pin. In run r13 no SRAM pin exceeds its limits at any corner (r10: 8 inputs over at slow).
      - sign-off electrical check at every corner, port report of each stage (farthest SRAM pin driver and load)
      - runs/
    * - R33

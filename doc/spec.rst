@@ -580,7 +580,9 @@ Clock           Group                Pins    Min     Mean    Max     Spread
 The SRAM clocks arrive 0.051 ns before to 0.034 ns after the register mean, within the report's window of 0.15 ns, which is under a tenth of the read path's margin (section 4.5).
 Before the leaf repair (run r7) the west port registers spread over 0.88 ns and all registers over 0.90 ns, against 0.58 ns for both in r10.
 The sign-off holds every port register within 0.5 ns of the mean of its clock's port registers, and in the sign-off run of r10 the farthest was 0.340 ns away at the slow corner (r7: 0.718 ns).
-One register clock pin behind the gated header clock of front end 3's completion buffer sees 164 ps of slew at the typical corner against 150 ps, because the leaf repair hung two of its new buffers on that pin's leaf net, about 520 um from its driver (run record 25).
+In r10 one register clock pin behind the gated header clock of front end 3's completion buffer saw 164 ps of slew at the typical corner against 150 ps, because the leaf repair hung two of its new buffers on that pin's leaf net, about 520 um from its driver (run record 25).
+The ECO stage now splits such a net, and in run r13 every clock pin met the slew limit and every port register lay within the 0.5 ns bound.
+Run r12, on another placement, missed that bound by 0.136 ns on 136 port registers of front end 0's request buffer, so the bound is not held by construction (run record 29).
 The clock cells and the hold cells of the release run by region are given below.
 
 ============  ============  ==========  =============  ==========  =============
@@ -637,16 +639,19 @@ The request crossbar is 120 bits wide per port and spans the full height over ei
 The completion arbiter works on registered tag lookups, so the lookup and the arbitration take a cycle each.
 The arbiter grants from registered requests in one cycle.
 
-As built, the longest paths after routing are the error capture of a back end (its tag table's ``state`` into the enable of the ``error_record`` clock gate and into the ``error_record`` registers), the input links' select logic (``head_pointer`` and ``mst*_req_valid`` into every ``head`` and ``spare_data`` register bit), and the SRAM inputs whose drivers sit far from the macro.
-In the release run (run r10) they miss setup by up to 0.224 ns on 51 endpoints at the slow corner.
+As built, the longest paths after routing start at the west port registers of the input links (``head`` and ``head_pointer``) and run through the front end's request decode into registers such as ``after_request_held``, or from ``mst*_req_valid`` into every ``head`` and ``spare_data`` register bit.
+In run r13 (``make signoff`` from a clean checkout) they miss setup by up to 0.257 ns on 39 endpoints at the slow corner, and the worst of them loses 0.34 ns to a capture clock that arrives before the launch clock.
 The error record is loaded through a data enable and not a clock gate, because a gate's enable must arrive a clock tree level ahead of the registers it gates and the error capture's enable is among the latest signals of a back end.
+In run r10 that enable was the worst path, at -0.224 ns (run record 28).
 Before the ECO stage the arbiters' decision paths (a front end's request entry into ``grant``, ``round_mask``, ``slot_pending`` and ``cap_count``, about 30 levels of logic) were the worst at global route, and run record 26 shortens them.
 The error record and the fairness timers launch paths with 1 to 5 ns to spare, so the ECO stage gives them useful skew.
 Each clock leaf net that feeds a register still missing setup after sizing gets up to four ``sg13g2_buf_8`` after its driver, as long as every register on the net keeps the added delay and 0.2 ns more on its own launch paths and none takes or drives a port.
 A clock gate whose enable still misses setup gets up to four ``sg13g2_buf_8`` on its own clock pin under the same condition for the registers it gates.
 
-The SRAM inputs have a slew limit of 0.595 ns at the slow corner, a third of the cells' limit, and a long route to an input can break it after repair.
+The SRAM inputs have a slew limit of 0.595 ns at the slow corner, against the 1 ns that the constraints set for the cells, and a long route to an input can break it after repair.
 The ECO stage buffers such an input beside the macro pin rather than after its driver, and it also takes every SRAM input over 0.45 ns, because routing the nets around it again can push an input that was just under the limit over it.
+In run r13 no SRAM input was over its limit at sign-off (run r10: 8 at the slow corner).
+A net on a failing path whose driver's slew passes 1 ns on the extracted wires is buffered after its driver too, since sizing judges it on a placement estimate that leaves out the router's detour (run record 29).
 
 
 8. Throughput

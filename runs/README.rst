@@ -101,6 +101,25 @@ r10    eco_1         -0.598    -7.8      -0.124   0         0            61.6%
 r10    eco           -0.224    -3.2      met      0         0            61.6%
 a1     global route  -0.105    -3.4      -0.090   0         --           61.7%
 a2     global route  -3.040    -66.5     -0.015   0         --           61.8%
+g1     global route  -0.766    -4.5      -0.015   0         --           61.8%
+r11    place         -0.045    -0.5      --       --        --           55.4%
+r11    cts           -0.004    -0.0      met      --        --           61.2%
+r11    global route  -3.040    -66.5     -0.015   0         --           61.8%
+r11    route         -1.818    -287.2    -0.054   0         0            --
+r11    eco_1         -0.393    -9.7      met      0         0            61.9%
+r12    place         -0.045    -0.5      --       --        --           55.4%
+r12    cts           -0.004    -0.0      met      --        --           61.2%
+r12    global route  -0.766    -4.5      -0.015   0         --           61.8%
+r12    route         -1.988    -115.1    -0.052   0         0            61.8%
+r12    eco_1         -1.265    -20.1     -0.041   0         0            62.0%
+r12    eco           -1.125    -7.9      met      0         0            62.1%
+t3     eco           -0.185    -1.9      met      0         0            62.1%
+r13    place         -0.098    -1.5      --       --        --           55.6%
+r13    cts           -0.001    -0.0      met      --        --           61.1%
+r13    global route  -0.083    -0.4      -0.016   0         --           61.5%
+r13    route         -0.714    -55.6     -0.087   0         0            61.6%
+r13    eco_1         -0.254    -3.5      -0.018   0         0            61.7%
+r13    eco           -0.257    -2.5      met      0         0            61.8%
 =====  ============  ========  ========  =======  ========  ===========  ======
 
 Run r2 used a channel of 80 um between the SRAMs of a lane and stopped at
@@ -145,6 +164,19 @@ Its rows are read as those of r7, and its eco row gives the sign-off
 command's setup and hold.
 Runs a1 and a2 take the old and the rewritten retry arbiter through the
 flow to global route on four threads (record 26).
+Run g1 takes the clock tree database of r11 through the global route
+stage with a second slew repair after its last incremental route, on four
+threads (record 27). Run r11 is ``make signoff`` from a clean clone of
+commit 28a7544 on eight threads. The machine was replaced during its second
+ECO round, which ended the run and lost its build folder, so its rows come
+from the stage reports read before then (record 27).
+Run r12 is ``make signoff`` of commit c3c2037 to detailed routing,
+continued from the route stage with the changed ECO stage of commit 8572402
+on six threads, and run r13 is ``make signoff`` from a clean clone of
+commit 68ea729 on eight threads (record 29). Their rows are read as those
+of r10, and r12's eco row and r13's eco row give the sign-off command's
+setup and hold. Run t3 is a third ECO round on r12's final database on four
+threads, timed on its own extracted wires.
 
 Synthesis runs
 --------------
@@ -195,13 +227,16 @@ Record                                Decision
 ``24_clock_leaf_repair.rst``          clock leaves moved to their nearest branch (t9)
 ``25_release_r10.rst``                release run r10, make signoff from a clean clone
 ``26_arbiter_decision_path.rst``      the arbiter picks from every pool at once (a1, a2)
+``27_repair_after_reroute.rst``       slew repair after the last global route (g1), ECO trials, r11
+``28_error_record_enable.rst``        the error record loads through a data enable, not a clock gate
+``29_release_r12_r13.rst``            the ECO buffers SRAM inputs at their pins (r12, t3), make signoff run r13
 ====================================  ============================================================
 
 ``p08_placement_density.png`` is the placement density of p08 after
 detailed placement, in 40 um bins, with the eight SRAMs at the west edge and
 the pins on all four sides. ``r3_layout.png``, ``r4_layout.png`` and
 ``r6_layout.png`` are the routed blocks of r3, r4 and r6 without their supply
-nets, and ``r7_layout.png`` and ``r10_layout.png`` those of the release runs r7 and r10. ``r6_placement_density.png`` is the placement density of r6, and
+nets, and ``r7_layout.png``, ``r10_layout.png`` and ``r13_layout.png`` those of the runs r7, r10 and r13. ``r6_placement_density.png`` is the placement density of r6, and
 ``r6_lane2_channel.png`` the routed SRAM channel of lane 2 in r6. The die of both is
 3,081.12 x 1,553.58 um, fixed at RTL freeze, and its floorplan counted 46.0% (51.0% with scan flops).
 
