@@ -1,5 +1,5 @@
-Runs r12 and r13: the changed ECO stage, and the release run
-============================================================
+Runs r12 and r13: the changed ECO stage, and make signoff of 68ea729
+====================================================================
 
 Run r12 is ``make signoff`` from a clean clone of commit c3c2037 (the
 second slew repair at global route, record 27) on eight threads, stopped
@@ -126,3 +126,63 @@ against -1.125 ns and -7.86 ns before it::
 So the loss of r12 was the detour, and one more round mends it. t3 did not
 go through sign-off, and the flow still runs two rounds. The step was
 committed after r13 (commit e3b8da7), so r13 ran without it.
+
+Sign-off of r13
+---------------
+
+``make signoff`` ran ``signoff run signoff/cerium_xbar.toml --record`` on
+r13's final database on eight threads. Setup stayed open, and the
+electrical and clocks checks failed only on the pending rows that r10 had
+needed, because nothing failed under them::
+
+    FAIL  electrical   19 of 20 items passed, 568 s
+      fail pending/*: nothing fails under the pending row cerium_xbar:electrical: remove the row
+    OPEN  slack        38 of 39 items passed, 571 s
+      fail setup/func/slow_1p08V_125C: -0.2565 ns (at least 0), u_front_2.head[5]_reg/Q to
+        u_front_2.after_request_held[1]_reg/D; 39 of 32941 endpoints miss, by 2.486 ns in all
+    FAIL  clocks       16 of 17 items passed, 1453 s
+      fail pending/*: nothing fails under the pending row cerium_xbar:clocks: remove the row
+    PASS  drc          3 of 3 items passed, 4968 s
+    SIGNOFF FAIL cerium_xbar (not signed off): 26 passed; failed: clocks, electrical; open: slack;
+      not applicable: frozen, rebuilt, levels, faults, record
+
+DRC (density not checked), LVS (10 of 10 items), antennas, routing, the
+grid and IR drop (0.18% on VDD, 0.15% on VSS), power (145.9 mW on the
+workload), the bench (16 of 16), gate-level simulation (24 of 24), mutants
+(28 of 30, 16 of 20 in control) and coverage (99.3% of lines, 98.6% of
+branches) passed. Both rows were removed, and ``signoff run --only slack,electrical,clocks``
+on the same database, from a clone of 68ea729 with the new pending file,
+gave::
+
+    PASS  electrical   19 of 19 items passed, 276 s
+    OPEN  slack        38 of 39 items passed, 276 s
+    PASS  clocks       16 of 16 items passed, 1212 s
+    figures: period_ns=7.5 setup_slack_ns=-0.2565 hold_slack_ns=0.046892
+
+Each class against r10 is given below.
+
+====================================  ==========================  ==========================
+Figure                                r10                         r13
+====================================  ==========================  ==========================
+Setup, slow corner                    -0.224 ns on 51 endpoints   -0.257 ns on 39 endpoints
+Setup TNS                             -3.18 ns                    -2.49 ns
+Hold, every corner                    +0.048 ns                   +0.047 ns
+SRAM inputs over their slew limit     8 at slow, 6 at typical     none
+Worst cell slew at slow               --                          0.994 ns (limit 1 ns)
+Clock pins over 150 ps at typical     1 (163.7 ps)                none (132.3 ps)
+Port register spread from mean, slow  0.340 ns                    0.487 ns (bound 0.5 ns)
+====================================  ==========================  ==========================
+
+The port registers are within the bound by 13 ps, against 160 ps in r10,
+and r12 missed it on another placement, so the bound holds on r13 by
+margin alone.
+
+The reference level passed its 10 function and logic checks (68,266
+cells), and the project's own checks passed: floorplan, abstract, timing
+models, hand-off SDC, scan shift (16 chains, 3,710 cycles), the four-state
+run, the clock report, utilization and the log comparison (48 runs,
+284,296 beats). ``make signoff`` failed on the block's verdict alone.
+
+A third round on r13's final database (run t4) was started at the end of
+the session and had not finished when the work was landed, so it gave no
+figure.

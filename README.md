@@ -8,62 +8,68 @@ A 32-bit AHB-Lite slave on the 50 MHz fabric clock holds the configuration and t
 The core runs at 133.33 MHz, twice the backplane rate, so each SRAM alternates a write slot and a read slot.
 The same RTL with the sky130 wrappers is synthesized as the reference level `cerium_xbar_sky130`.
 
-![Routed layout of run r10](runs/r10_layout.png)
+![Routed layout of run r13](runs/r13_layout.png)
 
 The block is **not signed off**.
-Release 1.0 is commit 53d6dc9, built by run r10, `make signoff` from a clean checkout, whose sign-off run ends SIGNOFF OPEN: 26 checks pass, DRC and LVS among them, and setup, slew at the SRAM inputs and one clock pin's slew stay open (`runs/25_release_r10.rst`).
-The list of open items is in `signoff/pending`, and the figures below say where each target stands.
-Commit 16d6701 after the release rewrites the retry arbiter's decision logic without changing its cycle behaviour (`runs/26_arbiter_decision_path.rst`); it has been taken to global route, not through `make signoff`.
+Run r13, `make signoff` from a clean checkout of commit 68ea729, leaves one check open: setup misses by 0.257 ns on 39 of 32,941 endpoints at the slow corner (`runs/29_release_r12_r13.rst`).
+Every other check of the block passes in its sign-off run, DRC and LVS among them, and so do the reference level and the project's own checks.
+Its verdict line reads SIGNOFF FAIL only because the pending rows for slew and clocks, which r13 no longer needed, were still in place; with them removed, `signoff run --only slack,electrical,clocks` on r13's database gives OPEN for setup alone.
+Release 1.0 is commit 53d6dc9, built by run r10 (`runs/25_release_r10.rst`), and the hand-off views of `doc/integration.rst` are described from that run.
+The open item is in `signoff/pending`, and the figures below say where each target stands.
+Commit e3b8da7 after r13 adds one step to the ECO stage, tried in run t3 but not yet through `make signoff`.
 
 ## Targets and results
 
 The table below gives each target of the specification against the latest measured figure, with the run that gave it.
-Figures marked r10 come from the release run (`runs/25_release_r10.rst`) at commit 53d6dc9, and bench figures from its sign-off run.
+Figures marked r13 come from `make signoff` of commit 68ea729 (`runs/29_release_r12_r13.rst`), and bench figures from its sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, four disjoint pairs | at least 2,100 MB/s | 2,133.3 MB/s | r10, bench, test=workload |
-| Posted write latency, west to east | at most 9 core cycles | 8 (6 without a switch of target) | r10, bench, test=latency |
-| Completion latency, east to west | at most 9 core cycles | 6 | r10, bench, test=latency |
-| Core clock setup, placed, slow corner | at least -0.375 ns (5% of 7.5 ns) | -0.154 ns (TNS -1.6 ns) | r10, place |
-| Core clock setup, routed, slow corner | met | -0.224 ns, 51 of 32,945 endpoints (TNS -3.18 ns); r7 -0.332 ns | r10, sign-off |
-| Hold, every corner and mode | met | met, +0.048 ns at worst | r10, sign-off |
-| Fabric clock, routed | met | met | r10, sign-off |
-| Starting utilization | 46% | 46.0% (55.4% placed, 61.1% after the tree, 61.6% final) | r10, `make utilization` |
+| Throughput, four disjoint pairs | at least 2,100 MB/s | 2,133.3 MB/s | r13, bench, test=workload |
+| Posted write latency, west to east | at most 9 core cycles | 8 (6 without a switch of target) | r13, bench, test=latency |
+| Completion latency, east to west | at most 9 core cycles | 6 | r13, bench, test=latency |
+| Core clock setup, placed, slow corner | at least -0.375 ns (5% of 7.5 ns) | -0.098 ns (TNS -1.5 ns) | r13, place |
+| Core clock setup, routed, slow corner | met | -0.257 ns, 39 of 32,941 endpoints (TNS -2.49 ns); r10 -0.224 ns on 51 | r13, sign-off |
+| Hold, every corner and mode | met | met, +0.047 ns at worst | r13, sign-off |
+| Fabric clock, routed | met | met | r13, sign-off |
+| Starting utilization | 46% | 46.4% (55.6% placed, 61.1% after the tree, 61.8% final) | r13, stage reports |
 | Outline, about 2:1 | fixed at RTL freeze | core 3,060.96 x 1,530.90 um, die 3,081.12 x 1,553.58 um (4.787 mm2) | freeze, e702ebb |
-| Cell count | planned 31,000, size check at 1.5 x 62,000 | 76,251 synthesized at `DTT_ENTRIES` = 4, 120,715 placed standard cells without fill | r10, sign-off and final |
-| Port registers near the mean clock arrival | within 0.5 ns of their mean (sign-off bound) | met: every port register within 0.5 ns of its mean at every corner (0.340 ns at the slow corner, r7 0.718 ns); clock slew 163.7 ps against 150 ps on 1 of 16,068 clock pins at typical | r10, sign-off |
-| Static IR drop | at most 3% per rail | 0.19% on VDD, 0.18% on VSS | r10, sign-off |
-| Power, workload run | no bound | 147.3 mW (r7: 146.6 mW) | r10, sign-off |
-| Slew, capacitance and fanout | within the kit's and the SRAM's limits | slew over the SRAM's input limit on 8 SRAM address and data pins at the slow corner (1.065 ns against 0.595 ns), 6 at typical and fast; capacitance and fanout met | r10, sign-off |
-| DRC, LVS, antennas, routing | clean | DRC clean (density not checked), LVS 10 of 10 items, antennas and routing clean | r10, sign-off |
-| Mutants caught | 85% of all, 70% in control | 93.3% (28 of 30) and 80% in control (16 of 20) | r10, sign-off |
-| Coverage, lines and branches | at least 90% | 99.3% and 98.6% | r10, sign-off |
-| Sky130 reference | no unmapped cells, same bench | 66,451 cells, all 10 function and logic checks pass, gatesim 24 of 24 | r10, reference sign-off run |
-| Log comparison, reference against IHP netlist | beat for beat | 48 of 48 runs equal, 281,520 beats | r10, `make compare-logs` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed, slack, clocks and electrical open | r10, sign-off |
+| Cell count | planned 31,000, size check at 1.5 x 62,000 | 78,406 synthesized at `DTT_ENTRIES` = 4 (78,379 without buffers and ties) | r13, sign-off |
+| Port registers near the mean clock arrival | within 0.5 ns of their mean (sign-off bound) | met: 0.487 ns at the slow corner, 0.368 ns at typical, 0.296 ns at fast (r10: 0.340 ns at slow) | r13, sign-off |
+| Clock slew | at most 150 ps at typical | 132.3 ps at worst (r10: 163.7 ps on one pin) | r13, sign-off |
+| Static IR drop | at most 3% per rail | 0.18% on VDD, 0.15% on VSS | r13, sign-off |
+| Power, workload run | no bound | 145.9 mW (r10: 147.3 mW) | r13, sign-off |
+| Slew, capacitance and fanout | within the kit's and the SRAM's limits | met at every corner: worst SRAM input 0.275 ns at typical against 0.476 ns, worst cell 0.994 ns at slow against 1 ns (r10: 8 SRAM inputs over) | r13, sign-off |
+| DRC, LVS, antennas, routing | clean | DRC clean (density not checked), LVS 10 of 10 items, antennas and routing clean | r13, sign-off |
+| Mutants caught | 85% of all, 70% in control | 93.3% (28 of 30) and 80% in control (16 of 20) | r13, sign-off |
+| Coverage, lines and branches | at least 90% | 99.3% and 98.6% | r13, sign-off |
+| Sky130 reference | no unmapped cells, same bench | 68,266 cells, all 10 function and logic checks pass, gatesim 24 of 24 | r13, reference sign-off run |
+| Log comparison, reference against IHP netlist | beat for beat | 48 of 48 runs equal, 284,296 beats | r13, `make compare-logs` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed, slack open, and electrical and clocks failed only on their pending rows, which nothing failed; with those rows removed, electrical and clocks pass | r13, sign-off |
 
 ## Status
 
 Closed: the specification, the interface specification, the review table, both Murphi protocol models (`make model`), the full RTL at 4 DTT entries and its testbench, and the flow from synthesis through clock tree, routing, the ECO stage, GDS and the hand-off views (`make views`, with their checks).
-The RTL was frozen at commit e702ebb. After freeze the retry arbiter changed for review findings R29 and R36 (repeat grants up to the burst cap, commit 5ec1c9a, and round membership under the cap, commit aac80a1), its fairness timers are cleared by the grant alone (commit e4349a0, cycle for cycle the same), and its decision logic was rewritten after the release (commit 16d6701, proven equal register for register), each with its reason in the commit message.
+The RTL was frozen at commit e702ebb. After freeze the retry arbiter changed for review findings R29 and R36 (repeat grants up to the burst cap, commit 5ec1c9a, and round membership under the cap, commit aac80a1), its fairness timers are cleared by the grant alone (commit e4349a0, cycle for cycle the same), its decision logic was rewritten (commit 16d6701, proven equal register for register), and each back end's error record loads through a data enable instead of a clock gate (commit 68ea729, proven equal register for register), each with its reason in the commit message.
 The outline was fixed at freeze (`flow/config.mk`), and coverage runs in CI.
 
-Run r10 (record 25) is the release run: `make signoff` from a clean checkout, with `signoff run signoff/cerium_xbar.toml --record` in both modes at the slow, typical and fast corners, the sky130 reference's `--only function,logic` run, and the project's own checks.
-It began at commit 2c5bd89, its first ECO round stopped on a scripting fault, and commit 53d6dc9, which changes only `flow/eco.tcl`, was pulled before the stage ran again, so r10 equals a clean run of 53d6dc9 on eight threads.
+Run r13 (record 29) is `make signoff` from a clean clone of commit 68ea729 on eight threads, with `signoff run signoff/cerium_xbar.toml --record` in both modes at the slow, typical and fast corners, the sky130 reference's `--only function,logic` run, and the project's own checks.
+Release 1.0 (run r10, record 25) stays the release whose views `doc/integration.rst` describes.
 
-Changes since r7, each with its run:
+Changes since r10, each with its run:
 
-- The clock tree stage moves each leaf buffer more than 200 um from its branch to the nearest buffer of its tree at the same depth, and gives sinks more than 400 um from their driver a buffer beside them (record 24). The port registers' largest distance from their mean fell from 0.718 to 0.340 ns at the slow corner, within the sign-off's 0.5 ns (r10).
-- The fairness timers are cleared by the grant alone, which takes them, 92 of r7's 170 failing endpoints, off the arbiters' decision path.
-- The ECO stage keeps every register that a data port reaches off its useful skew and sizes again after the skew step. Setup at sign-off went from -0.332 ns on 170 endpoints (r7) to -0.224 ns on 51, and hold from -0.011 ns to met.
+- The global route stage repairs slew and capacitance once more after its last incremental route, which had taken nets round the lane 2 channel (record 27). Setup at global route on r11's tree went from -3.040 to -0.766 ns (g1).
+- Each back end's error record loads through a data enable, so its late enable no longer has to beat a clock gate's early clock (record 28). r10's worst path is gone from r13.
+- The ECO stage buffers SRAM inputs over 0.45 ns beside the macro pin, delays a clock gate that misses setup on its enable, and splits clock leaf nets whose pin slew passes 0.16 ns at slow (record 29). No SRAM input and no clock pin is over its limit in r13 (r10: 8 SRAM inputs and one clock pin).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup: -0.224 ns on 51 endpoints in r10, worst from back end 2's tag table into the enable of its error record's clock gate, which must arrive a clock level before the registers' own clock.
-- Slew: 8 SRAM address and data pins over the SRAM's input limit at the slow corner, on drivers that the placer leaves up to 739 um from their macro in lanes 2 and 3.
-- Clock slew: one register clock pin behind a gated header clock of front end 3 sees 176 ps at the typical corner against 150 ps, on a leaf net to which the leaf repair added two far buffers.
-- The west port registers and the SRAM input drivers are left to the placer: held at their pins they overflowed global routing (record 19). The longest west pin-to-register distance is 1,477 um.
+- Setup: -0.257 ns on 39 endpoints in r13, worst from the west port register `u_front_2.head[5]_reg` through 21 cells into `u_front_2.after_request_held[1]_reg`, whose clock arrives 0.34 ns before the launch clock.
+- The port registers lie within 0.487 ns of their mean at the slow corner in r13, 13 ps inside the bound, and run r12 on another placement missed it by 0.136 ns, so the bound holds by margin alone (record 29).
+- Run r12 lost 0.9 ns to a net that the first ECO round's reroute took through lane 0's SRAM channel, which a third round mended (t3). Commit e3b8da7 makes the ECO take such nets before repair; it has not been through `make signoff`.
+- The clock leaf repair reads its arrival window in seconds against arrivals in nanoseconds, so the 0.1 ns window is in effect zero; read correctly, it made the SRAM clocks miss the clock report's window (record 27). It is left as it is.
+- The west port registers and the SRAM input drivers are left to the placer: held at their pins they overflowed global routing (record 19). The longest west pin-to-register distance is 1,514 um in r13.
+- Mutant survivors: `cx_delayed_table.sv` line 130, `cx_tag_table.sv` lines 132 and 306, `cx_posted_buffer.sv` line 228.
 - Parking holds no grant (review finding R38), which the specification states as a deviation.
 
 ## Build and test
