@@ -105,3 +105,10 @@ ECO_MACRO_SLEW       = 0.45
 # Driver slew at slow above which a net on a failing setup path is buffered:
 # the kit's limit is 2.5 ns, and well-buffered nets stay under 0.7 ns
 ECO_PATH_SLEW        = 1.0
+# Setup slack that the ECO's repair aims for on its own timing, which
+# estimates the nets it changes: r13's two rounds each ended repair at zero
+# and measured -0.254 and -0.257 ns once routed and extracted
+ECO_SETUP_MARGIN     = 0.3
+# How far after the port registers' mean clock arrival at slow a port
+# register may be and still take a useful skew buffer (sign-off bound 0.5 ns)
+ECO_PORT_WINDOW      = 0.2

@@ -109,25 +109,37 @@ set slow_nets [slow_path_nets]
 # extracted wires it strung 24 buffers in a row on one path of run r6 and
 # lost 0.19 ns there once the path was routed.
 set margin $::env(ECO_SLEW_MARGIN)
+# Repair times the nets of the cells it changes on placement estimates, which
+# miss the routes' detours and vias: in run r13 both rounds ended setup repair
+# at 0.000 ns and then measured -0.254 and -0.257 ns on the extracted wires of
+# their result. Setup repair, useful skew and the clock gates aim
+# ECO_SETUP_MARGIN above zero for it, and hold repair keeps that margin.
+set setup_margin $::env(ECO_SETUP_MARGIN)
 hold_mode_pins 0
 repair_design -match_cell_footprint -slew_margin $margin -cap_margin $margin
 hold_mode_pins 1
 
 set_dont_use $::env(REPEATER_DONT_USE)
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering
 unset_dont_use $::env(REPEATER_DONT_USE)
 
 # ----------------------------------------------------------------------------
 # Useful skew
 # ----------------------------------------------------------------------------
-# Registers that still miss setup after sizing, and whose own launch paths
-# have time to spare, take their clock later. The error records behind their
-# gated clocks are the usual case, since the gates sit a level above their
-# registers. Each clock leaf net of such registers gets up to four buffers
-# after its driver, while every register on it keeps the added delay and
-# 0.2 ns more on its launch paths. Port registers, every register that a
-# data port reaches or is reached from, keep their clock, because their
-# budgets count from the mean arrival at the port registers.
+# Registers that still miss setup plus the margin after sizing, and whose own
+# launch paths have time to spare, take their clock later. Each clock leaf
+# net of such registers gets up to four buffers after its driver, while every
+# register on it keeps the added delay and 0.2 ns more on its launch paths.
+# Port registers, every register that a data port reaches or is reached
+# from, have their budgets counted from the mean clock arrival at the port
+# registers, and the sign-off holds each of them within 0.5 ns of that mean.
+# A leaf with port registers takes a buffer only while its latest port
+# register's arrival at the slow corner is under the mean plus
+# ECO_PORT_WINDOW, so that one more buffer leaves it well inside the bound.
+# In r13's final database 11 of the 28 leaves that capture a failing path
+# held port registers, from 0.18 ns before to 0.14 ns after that mean. No
+# leaf took a buffer in either round of r13, because setup repair had
+# brought every path to zero on its estimates.
 set port_registers {}
 set inputs  [get_ports -filter "direction == input" {mst* tgt* ahb_*}]
 set outputs [get_ports -filter "direction == output" {mst* tgt* ahb_*}]
@@ -135,9 +147,22 @@ foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat
                      [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
     dict set port_registers [get_full_name $cell] 1
 }
+set port_sum   0.0
+set port_count 0
+dict for {name flag} $port_registers {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {[llength $clock_pin] && [get_full_name [get_property $clock_pin clocks]] eq "clk_core"} {
+        set port_sum [expr {$port_sum + [get_property $clock_pin arrival_max_rise]}]
+        incr port_count
+    }
+}
+set port_limit [expr {$port_sum / $port_count + $::env(ECO_PORT_WINDOW)}]
+utl::report [format "ECO: %d clk_core port registers, mean arrival %.3f ns at slow" $port_count \
+                 [expr {$port_sum / $port_count}]]
 
 # Worst setup slack at the data pins and at the outputs of a leaf's sinks,
-# or nothing if a sink is not a plain register
+# or nothing if a sink is not a plain register or a port register on it is
+# too late to take another buffer
 proc leaf_slacks {clock_pin} {
     set late  1e9
     set spare 1e9
@@ -150,7 +175,8 @@ proc leaf_slacks {clock_pin} {
         if {![llength $data] || ![llength $output]} {
             return {}
         }
-        if {[dict exists $::port_registers $name]} {
+        if {[dict exists $::port_registers $name] &&
+            [get_property $sink arrival_max_rise] >= $::port_limit} {
             return {}
         }
         set late  [expr {min($late, [get_property $data slack_max])}]
@@ -161,7 +187,7 @@ proc leaf_slacks {clock_pin} {
 
 set clock_pins {}
 foreach path [find_timing_paths -path_group clk_core -path_delay max -group_path_count 1000 \
-                  -endpoint_path_count 1 -slack_max 0.0] {
+                  -endpoint_path_count 1 -slack_max $setup_margin] {
     set clock_pin [get_full_name [get_cells -of_objects [$path pin]]]/CLK
     if {[llength [get_pins -quiet $clock_pin]]} {
         set leaf [get_full_name [get_nets -of_objects [get_pins $clock_pin]]]
@@ -176,7 +202,7 @@ dict for {leaf clock_pin} $clock_pins {
             break
         }
         lassign $slacks late spare
-        if {$late >= 0 || $spare < 0.2 - $late} {
+        if {$late >= $setup_margin || $spare < 0.2 + $setup_margin - $late} {
             break
         }
         incr count
@@ -190,7 +216,7 @@ utl::report "ECO: $count clock buffers for useful skew"
 # Clock gates
 # ----------------------------------------------------------------------------
 # A gate's enable must arrive before the gate's own clock, which runs a level
-# ahead of its registers. A gate that misses setup gets up to four buffers on
+# ahead of its registers. A gate within the margin of missing setup gets up to four buffers on
 # its clock pin alone, which delays its registers too, while every one of
 # them keeps 0.2 ns more than the added delay on its launch paths and none is
 # a port register.
@@ -230,7 +256,7 @@ proc gate_spare {gate} {
 
 set gates {}
 foreach path [find_timing_paths -path_group clk_core -path_delay max -group_path_count 1000 \
-                  -endpoint_path_count 1 -slack_max 0.0] {
+                  -endpoint_path_count 1 -slack_max $setup_margin] {
     set pin [$path pin]
     if {[regexp {/GATE$} [get_full_name $pin]]} {
         dict set gates [get_full_name [get_cells -of_objects $pin]] 1
@@ -241,7 +267,7 @@ foreach gate [dict keys $gates] {
     for {set step 0} {$step < 4} {incr step} {
         set late  [get_property [get_pins $gate/GATE] slack_max]
         set spare [gate_spare $gate]
-        if {$late >= 0 || $spare eq "" || $spare < 0.2 - $late} {
+        if {$late >= $setup_margin || $spare eq "" || $spare < 0.2 + $setup_margin - $late} {
             break
         }
         incr count
@@ -301,13 +327,13 @@ utl::report "ECO: $count clock leaf nets split"
 
 # Sizing again, on the paths that the later clocks moved
 set_dont_use $::env(REPEATER_DONT_USE)
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering
 unset_dont_use $::env(REPEATER_DONT_USE)
 
 # Hold is repaired at the cost of setup only where no pin with setup slack to
 # spare is left on the path, because sign-off fails either alike
 hold_mode_pins 0
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $setup_margin
 if {[lindex [clock_slack clk_core min] 0] < 0 || [lindex [clock_slack clk_fabric min] 0] < 0} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 }
