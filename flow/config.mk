@@ -112,3 +112,5 @@ ECO_SETUP_MARGIN     = 0.3
 # How far after the port registers' mean clock arrival at slow a port
 # register may be and still take a useful skew buffer (sign-off bound 0.5 ns)
 ECO_PORT_WINDOW      = 0.2
+# Cells that a delay cell on a failing setup path may become, fastest first
+ECO_HOLD_SWAP        = sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1

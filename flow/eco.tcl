@@ -84,24 +84,26 @@ report_stage_timing ${to}_before
 # than ECO_PATH_SLEW, is a long route. Sizing its driver takes it off its
 # extracted wires and onto a placement estimate that hides the detour, so
 # the net is found here and buffered after its driver with the leftovers.
-proc slow_path_nets {} {
-    set nets {}
-    foreach path_end [find_timing_paths -path_group clk_core -path_delay max -group_path_count 1000 \
-                          -endpoint_path_count 1 -slack_max 0.0] {
-        foreach pin [[$path_end path] pins] {
-            if {![string match */* [get_full_name $pin]] || [get_property $pin direction] ne "output"} {
-                continue
-            }
-            if {[get_property $pin slew_max] > $::env(ECO_PATH_SLEW)} {
-                set net [get_nets -of_objects $pin]
-                dict set nets [[sta::sta_to_db_net $net] getName] [list $net {}]
-            }
+#
+# The same pass takes every delay cell on a failing path, for the swap below.
+set slow_nets   {}
+set delay_cells {}
+foreach path_end [find_timing_paths -path_group clk_core -path_delay max -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+    foreach pin [[$path_end path] pins] {
+        if {![string match */* [get_full_name $pin]] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        if {[get_property $pin slew_max] > $::env(ECO_PATH_SLEW)} {
+            set net [get_nets -of_objects $pin]
+            dict set slow_nets [[sta::sta_to_db_net $net] getName] [list $net {}]
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+            dict set delay_cells [get_full_name $cell] 1
         }
     }
-    return $nets
 }
-
-set slow_nets [slow_path_nets]
 
 # Electrical, setup and hold repair. Setup repair removes no buffers here:
 # incremental global routing stopped on joining the routes of a removed
@@ -122,6 +124,41 @@ hold_mode_pins 1
 set_dont_use $::env(REPEATER_DONT_USE)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering
 unset_dont_use $::env(REPEATER_DONT_USE)
+
+# ----------------------------------------------------------------------------
+# Delay cells on failing paths
+# ----------------------------------------------------------------------------
+# Hold repair in the earlier stages puts its delay cells after a driver, where
+# they delay every load of the net, and the clock tree and the routes have
+# moved since. A delay cell on a path that misses setup on the extracted
+# wires, taken before repair, becomes the first cell of ECO_HOLD_SWAP,
+# fastest first, that leaves at least HOLD_MARGIN of hold slack at its output
+# with the mode pins free, and keeps its master if none does. In run t5 an
+# sg13g2_dlygate4sd3_1 after u_front_3.tail[4]_reg added 0.65 ns at slow to
+# each of the three paths that missed setup, while its loads had 0.44 ns of
+# hold slack at fast; after repair the ECO's own timing put those paths above
+# the margin, so the cells are found on the extracted wires.
+set count 0
+hold_mode_pins 0
+foreach name [dict keys $delay_cells] {
+    set old [get_property [get_cells $name] ref_name]
+    set new ""
+    foreach master $::env(ECO_HOLD_SWAP) {
+        replace_cell $name $master
+        if {[get_property [get_pins $name/X] slack_min] >= $::env(HOLD_MARGIN)} {
+            set new $master
+            break
+        }
+    }
+    if {$new eq ""} {
+        replace_cell $name $old
+    } else {
+        incr count
+        utl::report "ECO: delay cell $name becomes $new"
+    }
+}
+hold_mode_pins 1
+utl::report "ECO: $count of [dict size $delay_cells] delay cells on failing paths swapped"
 
 # ----------------------------------------------------------------------------
 # Useful skew
