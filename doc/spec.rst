@@ -640,13 +640,20 @@ The completion arbiter works on registered tag lookups, so the lookup and the ar
 The arbiter grants from registered requests in one cycle.
 
 As built, the longest paths after routing start at the west port registers of the input links (``head`` and ``head_pointer``) and run through the front end's request decode into registers such as ``after_request_held``, or from ``mst*_req_valid`` into every ``head`` and ``spare_data`` register bit.
-In run r13 (``make signoff`` from a clean checkout) they miss setup by up to 0.257 ns on 39 endpoints at the slow corner, and the worst of them loses 0.34 ns to a capture clock that arrives before the launch clock.
+In run r13 (``make signoff`` from a clean checkout) they miss setup by up to 0.257 ns on 39 endpoints at the slow corner.
+The clocks of the worst path's two registers arrive within 0.04 ns of each other, and the path loses 0.34 ns to the 5% early and late derates on the part of their 3 ns of insertion delay that the two clocks do not share (run record 30).
+In run r14 three paths miss, by up to 0.131 ns, from ``u_front_3.tail[4]`` through a hold delay cell of 0.65 ns into the west port registers of lane 3.
 The error record is loaded through a data enable and not a clock gate, because a gate's enable must arrive a clock tree level ahead of the registers it gates and the error capture's enable is among the latest signals of a back end.
 In run r10 that enable was the worst path, at -0.224 ns (run record 28).
 Before the ECO stage the arbiters' decision paths (a front end's request entry into ``grant``, ``round_mask``, ``slot_pending`` and ``cap_count``, about 30 levels of logic) were the worst at global route, and run record 26 shortens them.
 The error record and the fairness timers launch paths with 1 to 5 ns to spare, so the ECO stage gives them useful skew.
-Each clock leaf net that feeds a register still missing setup after sizing gets up to four ``sg13g2_buf_8`` after its driver, as long as every register on the net keeps the added delay and 0.2 ns more on its own launch paths and none takes or drives a port.
-A clock gate whose enable still misses setup gets up to four ``sg13g2_buf_8`` on its own clock pin under the same condition for the registers it gates.
+The ECO stage's own timing estimates the nets that it changes and misses their routes' detours, so in r13 both rounds ended setup repair at zero and measured -0.25 ns once routed and extracted.
+Setup repair, useful skew and the clock gate step therefore aim for 0.3 ns above zero (``ECO_SETUP_MARGIN``), and hold repair keeps that margin.
+Each clock leaf net that feeds a register still within the margin of missing setup after sizing gets up to four ``sg13g2_buf_8`` after its driver, as long as every register on the net keeps the added delay and 0.2 ns more on its own launch paths.
+A leaf with port registers takes a buffer only while its latest port register arrives less than 0.2 ns after the port registers' mean at the slow corner (``ECO_PORT_WINDOW``), well inside the 0.5 ns that sign-off allows.
+A clock gate whose enable is within the margin of missing setup gets up to four ``sg13g2_buf_8`` on its own clock pin under the same condition for the registers it gates, none of them a port register.
+A hold delay cell on a path that misses setup on the extracted wires becomes a buffer or a shorter delay cell where the hold slack at its output allows it (``ECO_HOLD_SWAP``).
+The ECO's reroute can still take a clock tree net the long way round: in run r14 a tree net of lane 1 went from 1,454 to 2,373 um and its port registers 0.78 ns past their mean, and routing it again on its own gave the same route (run record 30).
 
 The SRAM inputs have a slew limit of 0.595 ns at the slow corner, against the 1 ns that the constraints set for the cells, and a long route to an input can break it after repair.
 The ECO stage buffers such an input beside the macro pin rather than after its driver, and it also takes every SRAM input over 0.45 ns, because routing the nets around it again can push an input that was just under the limit over it.

@@ -120,6 +120,15 @@ r13    global route  -0.083    -0.4      -0.016   0         --           61.5%
 r13    route         -0.714    -55.6     -0.087   0         0            61.6%
 r13    eco_1         -0.254    -3.5      -0.018   0         0            61.7%
 r13    eco           -0.257    -2.5      met      0         0            61.8%
+t5     eco_1         -0.086    -0.3      -0.310   0         0            61.8%
+t5     eco           -0.131    -0.3      met      0         0            61.9%
+t6     eco           +0.106    0.0       met      0         0            61.9%
+r14    place         -0.098    -1.5      --       --        --           55.6%
+r14    cts           -0.001    -0.0      met      --        --           61.1%
+r14    global route  -0.083    -0.4      -0.016   0         --           61.5%
+r14    route         -0.714    -55.6     -0.087   0         0            61.6%
+r14    eco_1         -0.086    -0.3      -0.310   0         0            61.8%
+r14    eco           -0.131    -0.3      met      0         0            61.9%
 =====  ============  ========  ========  =======  ========  ===========  ======
 
 Run r2 used a channel of 80 um between the SRAMs of a lane and stopped at
@@ -177,6 +186,15 @@ commit 68ea729 on eight threads (record 29). Their rows are read as those
 of r10, and r12's eco row and r13's eco row give the sign-off command's
 setup and hold. Run t3 is a third ECO round on r12's final database on four
 threads, timed on its own extracted wires.
+Run t5 is the ECO stage of commit c19d01b, both rounds on eight threads,
+on r13's routed database, and run r14 is ``make signoff`` from a clean
+clone of c19d01b on eight threads, whose stages up to route equal r13's
+and whose ECO rounds equal t5's (record 30). Run t6 is a third ECO round
+on t5's final database on four threads, with the delay cell step of commit
+b9ebc20. The eco rows of t5, t6 and r14 are the finish stage's timing on
+the final database, which the sign-off command matched to the picosecond.
+Runs t7 and t7b, a fourth round that routed long clock nets again, are
+described in record 30 and have no row, because they were not timed.
 
 Synthesis runs
 --------------
@@ -230,16 +248,17 @@ Record                                Decision
 ``27_repair_after_reroute.rst``       slew repair after the last global route (g1), ECO trials, r11
 ``28_error_record_enable.rst``        the error record loads through a data enable, not a clock gate
 ``29_release_r12_r13.rst``            the ECO buffers SRAM inputs at their pins (r12, t3), make signoff run r13
+``30_eco_margin_r14.rst``             the ECO aims above zero, swaps delay cells, reroutes long clock nets (t5 to t7, r14)
 ====================================  ============================================================
 
 ``p08_placement_density.png`` is the placement density of p08 after
 detailed placement, in 40 um bins, with the eight SRAMs at the west edge and
 the pins on all four sides. ``r3_layout.png``, ``r4_layout.png`` and
 ``r6_layout.png`` are the routed blocks of r3, r4 and r6 without their supply
-nets, and ``r7_layout.png``, ``r10_layout.png`` and ``r13_layout.png`` those of the runs r7, r10 and r13. ``r6_placement_density.png`` is the placement density of r6, and
+nets, and ``r7_layout.png``, ``r10_layout.png``, ``r13_layout.png`` and ``r14_layout.png`` those of the runs r7, r10, r13 and r14. ``r6_placement_density.png`` is the placement density of r6, and
 ``r6_lane2_channel.png`` the routed SRAM channel of lane 2 in r6. The die of both is
 3,081.12 x 1,553.58 um, fixed at RTL freeze, and its floorplan counted 46.0% (51.0% with scan flops).
 
-``signoff.csv`` holds the main figures of the whole sign-off run of r10. It
+``signoff.csv`` holds the main figures of the whole sign-off run of r14. It
 is written by ``signoff run --record``, which ``make signoff`` calls, and
 the record check compares later runs with it.
