@@ -59,7 +59,9 @@ inputs_route        = $(BUILD)/global_route.odb $(SDC_FILES) flow/open.tcl flow/
 settings_route      = FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
 inputs_eco_1        = $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/eco.tcl
 settings_eco_1      = HOLD_MARGIN ECO_SLEW_MARGIN ECO_DRIVE_BUFFER ECO_CLOCK_SLEW ECO_MACRO_SLEW ECO_PATH_SLEW ECO_SETUP_MARGIN ECO_PORT_WINDOW ECO_HOLD_SWAP CTS_LEAF_REACH CTS_ROOT_BUFFER REPEATER_DONT_USE FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
-inputs_eco          = $(BUILD)/eco_1.odb $(BUILD)/eco_1.spef $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/eco.tcl
+inputs_eco_2        = $(BUILD)/eco_1.odb $(BUILD)/eco_1.spef $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/eco.tcl
+settings_eco_2      = $(settings_eco_1)
+inputs_eco          = $(BUILD)/eco_2.odb $(BUILD)/eco_2.spef $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/eco.tcl
 settings_eco        = $(settings_eco_1)
 inputs_finish       = $(BUILD)/eco.odb $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/finish.tcl
 settings_finish     = FILL_CELLS
@@ -77,7 +79,8 @@ $(BUILD)/stamps/cts.sha:          | $(BUILD)/place.odb $(FAST_MACRO_LIBS)
 $(BUILD)/stamps/global_route.sha: | $(BUILD)/cts.odb
 $(BUILD)/stamps/route.sha:        | $(BUILD)/global_route.odb
 $(BUILD)/stamps/eco_1.sha:        | $(BUILD)/route.odb $(BUILD)/route.spef
-$(BUILD)/stamps/eco.sha:          | $(BUILD)/eco_1.odb $(BUILD)/eco_1.spef
+$(BUILD)/stamps/eco_2.sha:        | $(BUILD)/eco_1.odb $(BUILD)/eco_1.spef
+$(BUILD)/stamps/eco.sha:          | $(BUILD)/eco_2.odb $(BUILD)/eco_2.spef
 $(BUILD)/stamps/finish.sha:       | $(BUILD)/eco.odb
 
 FORCE:
@@ -123,16 +126,24 @@ $(BUILD)/route.odb: $(BUILD)/stamps/route.sha
 $(BUILD)/route.spef: $(BUILD)/route.odb flow/extract.tcl
 	STAGE=route $(call run,$(OPENROAD) flow/extract.tcl,extract)
 
-# Two ECO rounds, each on the extracted wires of the database before it. The
-# second sees the rerouted nets of the first as routed.
+# Three ECO rounds, each on the extracted wires of the database before it.
+# Each sees the rerouted nets of the one before as routed. The third is there
+# for the delay cells: in trial t6 a third round swapped the delay cell on the
+# three paths that two rounds left at -0.131 ns and met setup at +0.106 ns.
 $(BUILD)/eco_1.odb: $(BUILD)/stamps/eco_1.sha
 	ECO_FROM=route ECO_TO=eco_1 $(call run,$(OPENROAD) flow/eco.tcl,eco_1)
 
 $(BUILD)/eco_1.spef: $(BUILD)/eco_1.odb flow/extract.tcl
 	STAGE=eco_1 $(call run,$(OPENROAD) flow/extract.tcl,extract_eco_1)
 
+$(BUILD)/eco_2.odb: $(BUILD)/stamps/eco_2.sha
+	ECO_FROM=eco_1 ECO_TO=eco_2 $(call run,$(OPENROAD) flow/eco.tcl,eco_2)
+
+$(BUILD)/eco_2.spef: $(BUILD)/eco_2.odb flow/extract.tcl
+	STAGE=eco_2 $(call run,$(OPENROAD) flow/extract.tcl,extract_eco_2)
+
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco.sha
-	ECO_FROM=eco_1 ECO_TO=eco $(call run,$(OPENROAD) flow/eco.tcl,eco)
+	ECO_FROM=eco_2 ECO_TO=eco $(call run,$(OPENROAD) flow/eco.tcl,eco)
 
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.sha
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)

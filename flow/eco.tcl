@@ -482,7 +482,73 @@ dict for {name net} $changed {
     }
 }
 utl::report "ECO: [dict size $changed] nets to route again"
-global_route -end_incremental
+
+# Clock tree nets keep their guides. The incremental global router gave new
+# guides to clock nets none of whose cells the repair changed, and the
+# detailed router followed them: in trial t5 the first round took
+# clknet_8_83_0_clk_core_regs from 1,454 to 2,373 um by way of the row above
+# lane 1, and the 26 port registers behind it missed their mean arrival by up
+# to 0.781 ns. Routing such a net again after the round gave the same detour
+# (trials t7 and t7b), so a clock net that still connects the same pins of
+# the same unchanged cells gets its guides from before the round back, and
+# the detailed router routes it within them. The global router's congestion
+# report goes to the log.
+proc net_terms {net} {
+    set terms {}
+    foreach iterm [$net getITerms] {
+        lappend terms [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend terms [$bterm getName]
+    }
+    return [lsort $terms]
+}
+
+proc net_guides {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    return [lsort $guides]
+}
+
+set clock_guides {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    dict set clock_guides [$net getName] [list $net [net_terms $net] [net_guides $net]]
+}
+
+global_route -end_incremental -verbose
+
+set kept 0
+dict for {name entry} $clock_guides {
+    lassign $entry net terms guides
+    if {[net_guides $net] eq $guides || [net_terms $net] ne $terms} {
+        continue
+    }
+    set wire [expr {[$net getWire] eq "NULL" ? "destroyed" : "kept"}]
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+        if {$via_layer eq "NULL"} {
+            # dbGuide::create reads the via layer
+            set via_layer $layer
+        }
+        set made [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $made setIsJumper $jumper
+        $made setIsConnectedToTerm $term
+    }
+    incr kept
+    utl::report "ECO: clock net $name gets its [llength $guides] guides back, its wire $wire"
+}
+utl::report "ECO: $kept of [dict size $clock_guides] unchanged clock nets had new guides and get their own back"
 
 # ----------------------------------------------------------------------------
 # Detailed routing, antennas and fill, as in the route stage
