@@ -704,7 +704,9 @@ Run                Coverage
 ``retry``          targets that answer RETRY and match repeats on tag, hold window, discard time,
                    no free DTT entry
 ``timeout``        every counted wait, closing beats, retired tags and late completions, completion stalls
-                   after one and 15 beats, lowered limits, all monitors at once, partial middle byte enables
+                   after one and 15 beats, lowered limits, all monitors at once, partial middle byte enables,
+                   a tag wait whose entry index another master's tag carries, a retried read that holds its
+                   tag while no tag is available to its master
 ``reset_core``     core reset in mid-traffic at each point of the backplane cycle, a transfer in the first
                    cycle after the release, late completions after the reset, AHB writes during the reset,
                    a core reset after an odd number of errors

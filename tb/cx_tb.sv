@@ -1555,6 +1555,92 @@ module cx_tb;
       backplane_cycles(3 * LIMIT);
     end
 
+    // Tag wait of a read whose entry index is also that of another master's tag. Master 0 holds tags 0 to 3
+    // and master 1 two more; master 2 holds the last tag it may take through its second entry, so its next
+    // read takes entry 0 again and waits. Past a lowered limit the capture names that read, ahead of the
+    // completion stalls that end in the next cycles.
+    for (int t = 0; t < 4; t++) begin
+      set_timeout(t, 1000);
+      config_taken();
+      reads.delete();
+      distinct = target_distinct[t];
+      for (int i = 0; i < DTT_ENTRIES + 2; i++) begin
+        first = delayed(i / DTT_ENTRIES, address(t, i / DTT_ENTRIES, 'hC00 + 8 * i), MEM_READ, i, 8'hFF,
+                        EXPECT_ERROR);
+        void'(scripted(t, first.addr, 0, 1'b1));
+        reads.push_back(first);
+        send(first);
+        wait_requests(t, distinct + i + 1, 1'b1);
+      end
+      other = delayed(2, address(t, 2, 'hC00), MEM_READ, 0);
+      void'(scripted(t, other.addr, 2));
+      first = delayed(2, address(t, 2, 'hC08), MEM_READ, 1, 8'hFF, EXPECT_ERROR);
+      void'(scripted(t, first.addr, 0, 1'b1));
+      reads.push_back(first);
+      send(other);
+      send(first);
+      wait_done(other);
+      wait_requests(t, distinct + DTT_ENTRIES + 4, 1'b1);
+      later = delayed(2, address(t, 2, 'hC10), MEM_READ, 2, 8'hFF, EXPECT_ERROR);
+      void'(scripted(t, later.addr, 0, 1'b1));
+      reads.push_back(later);
+      send(later);
+      backplane_cycles(2 * TOGETHER_LIMIT);
+      if (target_distinct[t] != distinct + DTT_ENTRIES + 4) begin
+        fail($sformatf("%0d reads reached target %0d, expected %0d with master 2's last read waiting for a tag",
+                       target_distinct[t] - distinct, t, DTT_ENTRIES + 4));
+      end
+      set_timeout(t, TOGETHER_LIMIT);
+      wait_status(ERROR_VALID, ERROR_VALID, 1100.0, "tag wait of master 2 past a lowered limit not captured");
+      repeat (15) @(posedge clk_fabric);
+      ahb_expect(REG_ERROR_INFO, error_info(CAUSE_TAG_WAIT, 2, t, MEM_READ));
+      ahb_expect(REG_ERROR_ADDRESS, later.addr);
+      ahb_expect(REG_STATUS, ERROR_VALID | ERROR_OVERFLOW, ERROR_VALID | ERROR_OVERFLOW);
+      wait_all(reads);
+      clear_errors();
+      set_timeout(t, LIMIT);
+      config_taken();
+      backplane_cycles(3 * LIMIT);
+    end
+
+    // A read that holds a tag and waits to be sent again after RETRY is not waiting for a tag, even while
+    // none is available to its master. Master 3's read takes tag 3 and is retried without end, masters 0
+    // and 1 hold five more tags, and a paused burst of master 3 at the next target keeps its read from
+    // being sent again. Past a lowered limit the first error is the completion stall of the oldest read.
+    for (int t = 0; t < 4; t++) begin
+      set_timeout(t, 1000);
+      set_timeout((t + 1) % 4, 1000);
+      config_taken();
+      reads.delete();
+      distinct = target_distinct[t];
+      for (int i = 0; i < 7; i++) begin
+        first = delayed(i == 3 ? 3 : i / 5, address(t, i == 3 ? 3 : i / 5, 'hC40 + 8 * i), MEM_READ, i, 8'hFF,
+                        EXPECT_ERROR);
+        answer = scripted(t, first.addr, i == 3 ? 10 : 0, i != 3);
+        answer.retries = 1000;
+        reads.push_back(first);
+        send(first);
+        wait_requests(t, distinct + i + 1, 1'b1);
+      end
+      backplane_cycles(2 * TOGETHER_LIMIT);
+      later = posted(3, address((t + 1) % 4, 3, 'hC40), 4);
+      later.pause_after  = 1;
+      later.pause_cycles = 300;
+      send(later);
+      backplane_cycles(40);
+      set_timeout(t, TOGETHER_LIMIT);
+      wait_status(ERROR_VALID, ERROR_VALID, 1100.0, "completion stall past a lowered limit not captured");
+      ahb_expect(REG_ERROR_INFO, error_info(CAUSE_COMPLETION_STALL, 0, t, MEM_READ));
+      ahb_expect(REG_ERROR_ADDRESS, reads[0].addr);
+      wait_all(reads);
+      wait_done(later);
+      clear_errors();
+      set_timeout(t, LIMIT);
+      set_timeout((t + 1) % 4, LIMIT);
+      config_taken();
+      backplane_cycles(3 * LIMIT);
+    end
+
     // Eight unanswered reads at every target, two from each master, end one after another as the oldest,
     // each with its own ERROR
     for (int t = 0; t < 4; t++) begin
