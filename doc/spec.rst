@@ -643,6 +643,7 @@ As built, the longest paths after routing start at the west port registers of th
 In run r13 (``make signoff`` from a clean checkout) they miss setup by up to 0.257 ns on 39 endpoints at the slow corner.
 The clocks of the worst path's two registers arrive within 0.04 ns of each other, and the path loses 0.34 ns to the 5% early and late derates on the part of their 3 ns of insertion delay that the two clocks do not share (run record 30).
 In run r14 three paths miss, by up to 0.131 ns, from ``u_front_3.tail[4]`` through a hold delay cell of 0.65 ns into the west port registers of lane 3.
+In run r15 (``make signoff`` from a clean checkout) every path meets setup, the worst by 0.071 ns at the slow corner from ``u_front_3.head_pointer[0]`` into ``u_front_3.head[81]`` (run record 31).
 The error record is loaded through a data enable and not a clock gate, because a gate's enable must arrive a clock tree level ahead of the registers it gates and the error capture's enable is among the latest signals of a back end.
 In run r10 that enable was the worst path, at -0.224 ns (run record 28).
 Before the ECO stage the arbiters' decision paths (a front end's request entry into ``grant``, ``round_mask``, ``slot_pending`` and ``cap_count``, about 30 levels of logic) were the worst at global route, and run record 26 shortens them.
@@ -653,7 +654,10 @@ Each clock leaf net that feeds a register still within the margin of missing set
 A leaf with port registers takes a buffer only while its latest port register arrives less than 0.2 ns after the port registers' mean at the slow corner (``ECO_PORT_WINDOW``), well inside the 0.5 ns that sign-off allows.
 A clock gate whose enable is within the margin of missing setup gets up to four ``sg13g2_buf_8`` on its own clock pin under the same condition for the registers it gates, none of them a port register.
 A hold delay cell on a path that misses setup on the extracted wires becomes a buffer or a shorter delay cell where the hold slack at its output allows it (``ECO_HOLD_SWAP``).
-The ECO's reroute can still take a clock tree net the long way round: in run r14 a tree net of lane 1 went from 1,454 to 2,373 um and its port registers 0.78 ns past their mean, and routing it again on its own gave the same route (run record 30).
+The incremental global route of the first ECO round gives new guides to some clock tree nets that the ECO did not change, 219 of them in trial t8, and destroys their wires.
+In run r14 one of these, a tree net of lane 1, went from 1,379 to 2,376 um and its port registers 0.78 ns past their mean (run record 30).
+Each such net therefore gets its guides from before the round back, as long as it connects the same pins, and the detailed router routes it within them (run record 31).
+The ECO stage runs three rounds, because in trial t6 the third round's delay cell swap met setup where two rounds left -0.131 ns.
 
 The SRAM inputs have a slew limit of 0.595 ns at the slow corner, against the 1 ns that the constraints set for the cells, and a long route to an input can break it after repair.
 The ECO stage buffers such an input beside the macro pin rather than after its driver, and it also takes every SRAM input over 0.45 ns, because routing the nets around it again can push an input that was just under the limit over it.

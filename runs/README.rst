@@ -129,6 +129,16 @@ r14    global route  -0.083    -0.4      -0.016   0         --           61.5%
 r14    route         -0.714    -55.6     -0.087   0         0            61.6%
 r14    eco_1         -0.086    -0.3      -0.310   0         0            61.8%
 r14    eco           -0.131    -0.3      met      0         0            61.9%
+t8     eco_1         -0.081    -0.3      -0.002   0         0            61.8%
+t8     eco_2         -0.011    -0.0      met      0         0            61.8%
+t8     eco           +0.071    0.0       met      0         0            61.8%
+r15    place         -0.098    -1.5      --       --        --           55.6%
+r15    cts           -0.001    -0.0      met      --        --           61.1%
+r15    global route  -0.083    -0.4      -0.016   0         --           61.5%
+r15    route         -0.714    -55.6     -0.087   0         0            61.6%
+r15    eco_1         -0.081    -0.3      -0.002   0         0            61.8%
+r15    eco_2         -0.011    -0.0      met      0         0            61.8%
+r15    eco           +0.071    0.0       met      0         0            61.8%
 =====  ============  ========  ========  =======  ========  ===========  ======
 
 Run r2 used a channel of 80 um between the SRAMs of a lane and stopped at
@@ -195,6 +205,12 @@ b9ebc20. The eco rows of t5, t6 and r14 are the finish stage's timing on
 the final database, which the sign-off command matched to the picosecond.
 Runs t7 and t7b, a fourth round that routed long clock nets again, are
 described in record 30 and have no row, because they were not timed.
+Run t8 is the ECO stage of commit 24cdd89, in three rounds on eight
+threads, on r14's routed database, and run r15 is ``make signoff`` from a
+clean clone of that commit on eight threads (record 31). The eco_1 and
+eco_2 rows give each round's timing as the next round read it from its
+extracted wires, and the eco rows give the sign-off command's setup and
+hold, because the finish stage prints a met slack as 0.000 ns.
 
 Synthesis runs
 --------------
