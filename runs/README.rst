@@ -212,6 +212,65 @@ eco_2 rows give each round's timing as the next round read it from its
 extracted wires, and the eco rows give the sign-off command's setup and
 hold, because the finish stage prints a met slack as 0.000 ns.
 
+Changes since release 1.0
+-------------------------
+
+The changes below were made to the design and the flow after release 1.0
+(run r10, record 25), oldest first, each with the run that measured it.
+
+* The global route stage repairs slew and capacitance once more after its
+  last incremental route, which had taken nets round the lane 2 channel
+  (record 27). Setup at global route on r11's tree went from -3.040 to
+  -0.766 ns (g1).
+* Each back end's error record loads through a data enable instead of a
+  clock gate, so its late enable no longer has to beat the gate's early
+  clock (commit 68ea729, record 28). The worst path of r10 is gone from r13.
+* The ECO stage buffers SRAM inputs over 0.45 ns beside the macro pin,
+  delays a clock gate that misses setup on its enable, and splits clock
+  leaf nets whose pin slew passes 0.16 ns at slow (record 29). No SRAM input
+  and no clock pin is over its limit in r13 (r10: 8 SRAM inputs and one
+  clock pin).
+* Run r12 lost 0.9 ns to a net that the first ECO round's reroute took
+  through lane 0's SRAM channel, which a third round mended (t3). Commit
+  e3b8da7 makes the ECO take such nets before repair, and in r14 it took
+  six nets in the first round (records 29 and 30).
+* The ECO stage's setup repair, useful skew and clock gate step aim 0.3 ns
+  above zero, because its own timing estimates the nets it changes and
+  missed by 0.25 ns in r13. A leaf with port registers may take a skew
+  buffer while its latest port register is under the mean plus 0.2 ns
+  (commit c19d01b, record 30). Setup went from -0.257 ns on 39 endpoints
+  (r13) to -0.131 ns on 3 (r14).
+* The clocks of r13's worst path arrive within 0.04 ns of each other. The
+  0.34 ns that earlier records called an early capture clock is the 5%
+  early and late derates on about 3 ns of insertion delay that the two
+  clocks do not share (record 30).
+* A hold delay cell on a failing path becomes a faster cell where hold
+  allows (commit b9ebc20, record 30). In r15 it swapped the one such cell
+  in the first round.
+* The ECO stage gives each clock tree net that it did not change its guides
+  from before the round back after its incremental global route, and runs
+  three rounds (commit 24cdd89, record 31). In r15 the first round found
+  219 such nets, the tree net of lane 1 that r14 took from 1,379 to
+  2,376 um stayed at 1,385 um, and setup went from -0.131 ns on 3
+  endpoints (r14) to +0.071 ns.
+
+From r4 to r15 the sign-off figures moved as listed below.
+
+=========================  ==========================  ==========================  ==========================
+Figure                     r4                          r14                         r15
+=========================  ==========================  ==========================  ==========================
+Setup, slow corner         -0.264 ns, 65 endpoints     -0.131 ns, 3 endpoints      +0.071 ns
+Hold, worst corner         +0.045 ns                   +0.022 ns                   +0.051 ns
+Port registers, slow       --                          0.781 ns, 26 over 0.5 ns    0.476 ns
+Clock slew, typical        --                          160.1 ps                    105.9 ps
+Cell slew, slow            99 pins over 1 ns           2 pins at 1 ns              worst 0.994 ns
+LVS                        9 of 10, one short          10 of 10                    10 of 10
+Verdict                    SIGNOFF FAIL                SIGNOFF FAIL                SIGNOFF PASS
+=========================  ==========================  ==========================  ==========================
+
+The r4 figures come from record 16 and the r14 and r15 figures from records
+30 and 31.
+
 Synthesis runs
 --------------
 
@@ -265,16 +324,17 @@ Record                                Decision
 ``28_error_record_enable.rst``        the error record loads through a data enable, not a clock gate
 ``29_release_r12_r13.rst``            the ECO buffers SRAM inputs at their pins (r12, t3), make signoff run r13
 ``30_eco_margin_r14.rst``             the ECO aims above zero, swaps delay cells, reroutes long clock nets (t5 to t7, r14)
+``31_clock_guides_r15.rst``           unchanged clock nets keep their guides through the ECO reroute (t8), make signoff run r15
 ====================================  ============================================================
 
 ``p08_placement_density.png`` is the placement density of p08 after
 detailed placement, in 40 um bins, with the eight SRAMs at the west edge and
 the pins on all four sides. ``r3_layout.png``, ``r4_layout.png`` and
 ``r6_layout.png`` are the routed blocks of r3, r4 and r6 without their supply
-nets, and ``r7_layout.png``, ``r10_layout.png``, ``r13_layout.png`` and ``r14_layout.png`` those of the runs r7, r10, r13 and r14. ``r6_placement_density.png`` is the placement density of r6, and
+nets, and ``r7_layout.png``, ``r10_layout.png``, ``r13_layout.png``, ``r14_layout.png`` and ``r15_layout.png`` those of the runs r7, r10, r13, r14 and r15. ``r6_placement_density.png`` is the placement density of r6, and
 ``r6_lane2_channel.png`` the routed SRAM channel of lane 2 in r6. The die of both is
 3,081.12 x 1,553.58 um, fixed at RTL freeze, and its floorplan counted 46.0% (51.0% with scan flops).
 
-``signoff.csv`` holds the main figures of the whole sign-off run of r14. It
+``signoff.csv`` holds the main figures of the whole sign-off run of r15. It
 is written by ``signoff run --record``, which ``make signoff`` calls, and
 the record check compares later runs with it.
