@@ -1,0 +1,5 @@
+# ============================================================================
+# tag_table_expiry_flag_2.sed : tag 2 keeps its reset flag at expiry
+# ============================================================================
+
+/retire_expire && retired\[i\] && aged\[i\]\) begin/,/end else if/ s/retired_at_reset\[i\] <= 1'b0;/retired_at_reset[i] <= 3'(i) == 3'd2;/
