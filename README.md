@@ -72,7 +72,7 @@ Open (no row in `signoff/pending`):
 - Run r12 lost 0.9 ns to a net that the first ECO round's reroute took through lane 0's SRAM channel, which a third round mended (t3). Commit e3b8da7 makes the ECO take such nets before repair; in r14 it took six nets in the first round.
 - The clock leaf repair reads its arrival window in seconds against arrivals in nanoseconds, so the 0.1 ns window is in effect zero; read correctly, it made the SRAM clocks miss the clock report's window (record 27). It is left as it is.
 - The west port registers and the SRAM input drivers are left to the placer: held at their pins they overflowed global routing (record 19). The longest west pin-to-register distance is 1,514 um in r13 and r14.
-- Mutant survivors: `cx_delayed_table.sv` line 130, `cx_posted_buffer.sv` line 228 and two copies of `cx_tag_table.sv` line 306 (mutants 0, 94, 97 and 104 of the draw). The timeout test catches the two of line 132 since commit 2a891c8. The four left are held to change no port behaviour that the interface specification fixes, by reasoning from the RTL alone with no proof. Mutant 0 only costs an idle core cycle between two delayed requests of one master, `read_armed` (94) is loaded in the cycle of the first write after reset, before it is read, and 97 and 104 change the retirement flag of one tag, which would matter only if four other tags stayed retired from reset until a tag wait reached its limit.
+- Mutant survivors: `cx_delayed_table.sv` line 130, `cx_posted_buffer.sv` line 228 and two copies of `cx_tag_table.sv` line 306 (mutants 0, 94, 97 and 104 of the draw). The timeout test catches the two of line 132 since commit 2a891c8. Mutants 0 and 94 are held to change no port behaviour that the interface specification fixes, by reasoning from the RTL alone with no proof. Mutant 0 only costs an idle core cycle between two delayed requests of one master, and `read_armed` (94) is loaded in the cycle of the first write after reset, before it is read. Mutants 97 and 104 keep the reset flag of one tag set when its retirement expires. `tests/formal/tag_table/prove.sh` proves by PDR that the tag table with either edit gives the same outputs from reset as the original, with `wait_counted` compared in every cycle in which the back end reads it, for targets that answer each request with one whole completion and never interleave two. A difference would need four tags retired at the reset to keep unfinished late answers past the expiry that frees the edited tag. When a target abandons such answers, the tag wait would also have to end in the backplane cycle in which a lowered limit frees those tags, where section 1.3 of the interface specification allows either outcome. That last part rests on reasoning alone.
 - Parking holds no grant (review finding R38), which the specification states as a deviation.
 
 ## Build and test
