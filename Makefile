@@ -18,6 +18,7 @@ include flow/config.mk
 -include model/model.mk
 include scripts/compare.mk
 include scripts/checks.mk
+include scripts/formal.mk
 include flow/views.mk
 
 OPENROAD    = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
