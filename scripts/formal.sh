@@ -35,7 +35,12 @@ expected=$(sed -n 's/^# expect  *//p' "$proof")
 [ -n "$expected" ] || fail "$name: no expect line in $proof"
 module=$(basename "$rtl" .sv)
 depth=$(sed -n 's/^depth  *\([0-9]*\)$/\1/p' "$proof")
+mode=$(sed -n 's/^mode  *\([a-z]*\)$/\1/p' "$proof")
 [ -n "$depth" ] || fail "$name: no depth option in $proof"
+case "$mode" in
+    prove|bmc) ;;
+    *) fail "$name: mode '$mode' in $proof is neither prove nor bmc" ;;
+esac
 
 # ----------------------------------------------------------------------------
 # One run
@@ -68,29 +73,39 @@ run() {
     sby_work=$(realpath -m "$run_work/sby")
     export FORMAL_MUTANT
     FORMAL_MUTANT=$(realpath "$mutant")
-    (cd "$(dirname "$proof")" && timeout "$limit" sby -f -j "$threads" -d "$sby_work" "$(basename "$proof")") \
+    (cd "$(dirname "$proof")" && timeout --foreground "$limit" sby -f -j "$threads" -d "$sby_work" "$(basename "$proof")") \
         > "$run_work/sby.log" 2>&1
     [ $? -eq 124 ] && fail "$name $run_name: timed out after $limit s, expected $expect"
     status=$(awk '{ print $1; exit }' "$run_work/sby/status" 2> /dev/null)
     [ -n "$status" ] || fail "$name $run_name: no status from sby, see $run_work/sby.log"
     seconds=$(sed -n 's/.*summary: Elapsed clock time .*(\([0-9]*\))$/\1/p' "$run_work/sby.log")
 
-    # A pass is a proof by k-induction, and a fail is a counterexample from
-    # reset on the named assertion. UNKNOWN, TIMEOUT and ERROR never match.
+    # A pass is a proof by k-induction, or in a bmc proof no counterexample up
+    # to its depth, and a fail is a counterexample from reset on the named
+    # assertion. UNKNOWN, TIMEOUT and ERROR never match.
     case "$expect" in
         PASS)
             if [ "$status" = PASS ] && grep -q "successful proof by k-induction" "$run_work/sby.log"; then
                 verdict="proven equal by k-induction at depth $depth in $seconds s"
+            elif [ "$status" = PASS ] && [ "$mode" = bmc ]; then
+                verdict="no counterexample up to depth $depth in $seconds s, bounded and not a proof"
             fi
             ;;
         FAIL\ *)
             local assertion=${expect#FAIL }
-            local failure step
-            failure=$(grep -m 1 "summary:   failed assertion [^ ]*\.$assertion at " "$run_work/sby.log")
-            step=$(sed -n 's/.* step \([0-9]*\)$/\1/p' <<< "$failure")
-            [ -n "$failure" ] && step=${step:-0}
-            if [ "$status" = FAIL ] && grep -q "returned FAIL for basecase" "$run_work/sby.log" && [ -n "$step" ]; then
-                verdict="counterexample on $assertion at step $step in $seconds s, $run_work/sby/engine_0/trace.vcd"
+            local failure step trace
+            # The summary lists the failed assertions under each trace, and
+            # every trace but an induction one starts from reset
+            failure=$(awk -v name=".$assertion" '
+                /summary: counterexample trace/ { path = ($0 ~ /\[induction\]/) ? "" : $NF }
+                /summary:   failed assertion / && path != "" && index($0, name " at ") {
+                    step = ($NF ~ /^[0-9]+$/ && $(NF - 1) == "step") ? $NF : 0
+                    print step, path
+                    exit
+                }' "$run_work/sby.log")
+            read -r step trace <<< "$failure"
+            if [ "$status" = FAIL ] && [ -n "$failure" ]; then
+                verdict="counterexample on $assertion at step $step in $seconds s, $trace"
             fi
             ;;
         *)
