@@ -738,6 +738,73 @@ Each counterexample that a protocol model finds becomes a directed case in one o
 The Cerium-XBAR design review lists every finding with the run that covers it, and marks the cases that are not yet in the bench.
 Scan shift through every chain, a four-state simulation in which no control output is unknown after reset, and flat timing are covered by the project's own short scripts.
 
+9.5 Mutant miters
+-----------------
+
+A mutant that survives the bench and that the sign-off command's own proof does not decide gets a miter in ``tests/formal``.
+The miter holds the module and a copy of it that a sed script of ``tests/cases`` mutates at build time, on the same inputs, and asserts every output equal in every cycle.
+``make formal`` runs each miter with SymbiYosys outside CI and compares its result with the expected one that its proof file states.
+A pass is a proof by k-induction, a fail is a counterexample from reset on the named assertion, and a timeout or an undecided proof fails the target.
+
+Each solver step is half a core cycle, so that the latch of every clock gate is modelled.
+The reset pin is low in the first step and free after it, and it reaches the copies through the block's own reset synchronizer.
+The inputs change only at rising clock edges, and ``test_mode`` keeps its first value.
+``bp_edge`` is a free input, so the miters use no property of the phase logic.
+Registers without a reset start equal in both copies, because the copies stand for one chip, while the mutated ``read_armed`` starts free.
+Every SRAM macro is cut out, and its read data is a free input that is the same for the two copies.
+That is sound because the macro registers its read data, and the miter asserts that the two macros see the same accesses in every step.
+The RTL's own assertions are left out, as in the sign-off command's proof.
+Assertions that the two copies hold the same register state make the equality inductive, and they are proven with it.
+None of these settings is proven on another module. The input timing holds for every signal that core clock registers drive, and ``test_mode`` is a static pin (section 2.5).
+
+The miters and their results in the ``make formal`` run on commit ca02c7b are listed below.
+
+==============================  ======  ==================================================  ===================================================
+Proof                           Mutant  Compared                                            Result
+==============================  ======  ==================================================  ===================================================
+``delayed_table/eligible``      0       every output of the delayed table                   counterexample on ``delayed_ready`` at step 5, as
+                                                                                            expected
+``delayed_table/front``         0       every output of a master front end, both copies     counterexample on ``fe_request`` at step 21 (bounded
+                                        from zeros                                          at 23 steps), as expected
+``posted_buffer/read_armed``    94      every output of the posted buffer                   counterexample on ``read_armed`` at step 0, as
+                                                                                            expected
+``posted_buffer/front``         94      the posted buffer's outputs as its front end reads  proven equal by k-induction at depth 10 (398 s)
+                                        them
+==============================  ======  ==================================================  ===================================================
+
+Mutant 94 leaves ``read_armed`` out of the posted buffer's reset, so it keeps its value from before the reset until the first rising edge with ``bp_edge`` low after the release.
+The posted buffer shows that value at its port during the reset and after the release until that edge, which is one or two core cycles once the phase alternates.
+The front end reads ``read_armed`` only while its current transaction is a posted burst, and a burst starts only at an edge with ``bp_edge`` low, which loads ``read_armed`` in both copies.
+The front end miter proves this with the front end's own logic in place of input assumptions, so the mutant changes nothing that a master front end presents, and no test can catch it.
+
+Mutant 0 makes no entry eligible while any entry is current.
+In the delayed table's counterexample the current entry is 8, a value that the front end never drives, and the front end miter shows the same difference with the front end's own values.
+When a delayed request's grant is released and another delayed request of the same master is waiting, the front end then raises its next request one core cycle later, after a core cycle with no transaction selected.
+A posted burst that becomes ready in that cycle goes ahead of the delayed request, and the round-robin choice among the delayed requests may take an entry that became ready in that cycle.
+The interface specification leaves all of this free.
+It states no latency or throughput for delayed requests (section 1.2), it leaves the order of the delayed requests of one master free and lets a posted burst pass an earlier delayed request (section 4.7), and it leaves free whether the master requests again at the release when the next transaction is a delayed request (section 4.8).
+The mutant therefore stays a survivor that no test written from the specification can catch, and its miters stay with a counterexample as their expected result.
+
+``make formal-cases`` runs the test cases that each proof file lists, mutations that change the outputs and must fail, and rewrites or other readings of the mutant that must pass.
+Its run on commit ca02c7b gave the results below, each as expected.
+
+==============================  ============================================  =====================================================
+Proof                           Case                                          Result
+==============================  ============================================  =====================================================
+``delayed_table/eligible``      only the current entry eligible               counterexample on ``delayed_ready`` at step 5
+``delayed_table/eligible``      compare written the other way round           proven equal by k-induction at depth 8
+``delayed_table/front``         compare written the other way round           no difference up to 23 steps, bounded and not a proof
+``posted_buffer/read_armed``    ``read_armed`` reset to 1                     counterexample on ``read_armed`` at step 0
+``posted_buffer/read_armed``    ``read_armed`` loads its inverse              counterexample on ``read_armed`` at step 3
+``posted_buffer/read_armed``    ``read_armed`` on a flop without reset        counterexample on ``read_armed`` at step 0
+``posted_buffer/read_armed``    reset value written as ``'0``                 proven equal by k-induction at depth 4
+``posted_buffer/front``         ``read_armed`` loads its inverse              counterexample on ``read_armed_read`` at step 9
+``posted_buffer/front``         ``read_armed`` reset to 1                     proven equal by k-induction at depth 10
+``posted_buffer/front``         ``read_armed`` on a flop without reset        proven equal by k-induction at depth 10
+==============================  ============================================  =====================================================
+
+A flop without reset is the other reading of a lost reset, in which ``read_armed`` also loads while the reset is asserted.
+
 
 10. Protocol models
 ===================

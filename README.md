@@ -72,13 +72,13 @@ Open (no row in `signoff/pending`):
 - Run r12 lost 0.9 ns to a net that the first ECO round's reroute took through lane 0's SRAM channel, which a third round mended (t3). Commit e3b8da7 makes the ECO take such nets before repair; in r14 it took six nets in the first round.
 - The clock leaf repair reads its arrival window in seconds against arrivals in nanoseconds, so the 0.1 ns window is in effect zero; read correctly, it made the SRAM clocks miss the clock report's window (record 27). It is left as it is.
 - The west port registers and the SRAM input drivers are left to the placer: held at their pins they overflowed global routing (record 19). The longest west pin-to-register distance is 1,514 um in r13 and r14.
-- Mutant survivors: `cx_delayed_table.sv` line 130, `cx_posted_buffer.sv` line 228 and two copies of `cx_tag_table.sv` line 306 (mutants 0, 94, 97 and 104 of the draw). The timeout test catches the two of line 132 since commit 2a891c8. The four left are held to change no port behaviour that the interface specification fixes, by reasoning from the RTL alone with no proof. Mutant 0 only costs an idle core cycle between two delayed requests of one master, `read_armed` (94) is loaded in the cycle of the first write after reset, before it is read, and 97 and 104 change the retirement flag of one tag, which would matter only if four other tags stayed retired from reset until a tag wait reached its limit.
+- Mutant survivors: `cx_delayed_table.sv` line 130, `cx_posted_buffer.sv` line 228 and two copies of `cx_tag_table.sv` line 306 (mutants 0, 94, 97 and 104 of the draw). The timeout test catches the two of line 132 since commit 2a891c8. `make formal` decides two of them with SymbiYosys miters (Cerium-XBAR specification, section 9.5). Mutant 94 changes the posted buffer's `read_armed` port during a reset and just after it, and a miter proves by k-induction that the master front end never reads that value, so no test can catch it. Mutant 0 raises a master's next delayed request one core cycle late, which its miters show as a counterexample and which the interface specification leaves free (sections 1.2, 4.7 and 4.8), so it stays a survivor. 97 and 104 are still held equivalent by reasoning alone, with no proof: they change the retirement flag of one tag, which would matter only if four other tags stayed retired from reset until a tag wait reached its limit.
 - Parking holds no grant (review finding R38), which the specification states as a deviation.
 
 ## Build and test
 
 The project needs these tools on the path: the `signoff` command (the project's sign-off, which judges every check), Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout and `jq`, with the IHP SG13G2 and sky130 kits in `$PDK_ROOT` and the flow scripts' platforms in `$FLOW_HOME`.
-`make model` also needs Rumur (Debian package `rumur`).
+`make model` also needs Rumur (Debian package `rumur`), and `make formal` SymbiYosys (`sby`) with Yices.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -102,6 +102,7 @@ Each stage is rebuilt when the content of its inputs or settings changes.
 | `make clock-report`, `utilization`, `compare-logs` | clock arrival at port registers and SRAMs, utilization by stage, and the beat-for-beat log comparison of the two netlists |
 | `make synth-sky130` | the sky130 reference netlist and its unplaced DEF |
 | `make model` | both Murphi protocol models (outside CI) |
+| `make formal`, `formal-cases` | the mutant miters against their expected results, and their test cases (outside CI) |
 
 ## Hand-off
 
