@@ -3,7 +3,8 @@
 # ============================================================================
 
 FORMAL_DIR     ?= build/formal
-FORMAL_PROOFS  ?= $(wildcard tests/formal/*/*.sby)
+FORMAL_PROOFS  ?= $(filter-out tests/formal/tag_table/%,$(wildcard tests/formal/*/*.sby))
+TAG_TABLE_EDITS = expiry_flag_5 expiry_flag_2
 FORMAL_THREADS ?= 2
 FORMAL_LIMIT   ?= 1800
 
@@ -16,6 +17,11 @@ formal:
 	@failed=0; for proof in $(FORMAL_PROOFS); do \
 	    WORK=$(FORMAL_DIR) FORMAL_THREADS=$(FORMAL_THREADS) FORMAL_LIMIT=$(FORMAL_LIMIT) \
 	        scripts/formal.sh $$proof || failed=1; \
+	done; \
+	for edit in $(TAG_TABLE_EDITS); do \
+	    mkdir -p $(FORMAL_DIR)/tag_table/$$edit; \
+	    WORK=$(FORMAL_DIR)/tag_table/$$edit TAG_TABLE_EDIT=tests/cases/tag_table_$$edit.sed \
+	        tests/formal/tag_table/prove.sh || failed=1; \
 	done; exit $$failed
 
 # Test cases: the case lines of each proof, mutations that must fail and
@@ -25,4 +31,8 @@ formal-cases:
 	@failed=0; for proof in $(FORMAL_PROOFS); do \
 	    WORK=$(FORMAL_DIR) FORMAL_THREADS=$(FORMAL_THREADS) FORMAL_LIMIT=$(FORMAL_LIMIT) FORMAL_CASES=1 \
 	        scripts/formal.sh $$proof || failed=1; \
-	done; exit $$failed
+	done; \
+	mkdir -p $(FORMAL_DIR)/tag_table/answer_flag_5; \
+	EXPECT=FAIL WORK=$(FORMAL_DIR)/tag_table/answer_flag_5 TAG_TABLE_EDIT=tests/cases/tag_table_answer_flag_5.sed \
+	    tests/formal/tag_table/prove.sh || failed=1; \
+	exit $$failed

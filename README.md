@@ -56,13 +56,14 @@ The history of the design and the flow since release 1.0 is kept in `runs/README
 - The port registers meet their 0.5 ns bound at the slow corner with 0.024 ns to spare in r15 (record 31).
 - `doc/integration.rst` describes release 1.0 (r10), not r15 (record 25).
 - The clock leaf repair reads its arrival window in seconds against arrivals in nanoseconds, so its 0.1 ns window is in effect zero, and it is left so (record 27).
-- Four mutants survive in r15: `cx_delayed_table.sv` line 130, `cx_posted_buffer.sv` line 228 and two copies of `cx_tag_table.sv` line 306, held to change no port behaviour that the interface specification fixes by reasoning alone, with no proof (record 31).
+- Mutant 0 (`cx_delayed_table.sv` line 130) survives in r15: it delays a master's next delayed request by one core cycle, which its miter shows and which the interface specification leaves free (sections 1.2, 4.7 and 4.8). Mutant 94 is proven by k-induction to change nothing that a master front end reads, and mutants 97 and 104 are proven by PDR to change no output of the tag table for targets that keep the completion rules of sections 4.5 and 4.6 (specification, section 9.5).
+- The interface specification does not state what the block does when a target breaks sections 4.5 and 4.6 with late answers on retired tags, and the tag table proof assumes that no target does (specification, section 9.5).
 - Parking on the last master holds no grant, which the specification states as a deviation (review finding R38 in `doc/design_review.rst`).
 
 ## Build and test
 
 The project needs these tools on the path: the `signoff` command (the project's sign-off, which judges every check), Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout and `jq`, with the IHP SG13G2 and sky130 kits in `$PDK_ROOT` and the flow scripts' platforms in `$FLOW_HOME`.
-`make model` also needs Rumur (Debian package `rumur`).
+`make model` also needs Rumur (Debian package `rumur`), and `make formal` SymbiYosys (`sby`) with Yices and ABC.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -86,6 +87,7 @@ Each stage is rebuilt when the content of its inputs or settings changes.
 | `make clock-report`, `utilization`, `compare-logs` | clock arrival at port registers and SRAMs, utilization by stage, and the beat-for-beat log comparison of the two netlists |
 | `make synth-sky130` | the sky130 reference netlist and its unplaced DEF |
 | `make model` | both Murphi protocol models (outside CI) |
+| `make formal`, `formal-cases` | the mutant miters against their expected results, and their test cases (outside CI) |
 
 ## Hand-off
 
