@@ -139,6 +139,11 @@ r15    route         -0.714    -55.6     -0.087   0         0            61.6%
 r15    eco_1         -0.081    -0.3      -0.002   0         0            61.8%
 r15    eco_2         -0.011    -0.0      met      0         0            61.8%
 r15    eco           +0.071    0.0       met      0         0            61.8%
+t10    place         -0.098    -1.5      --       --        --           55.6%
+t10    cts           -0.001    -0.0      met      --        --           61.1%
+t10    global route  -0.083    -0.4      -0.016   0         --           61.5%
+t10    route         -0.714    -55.6     -0.087   0         0            61.6%
+t10    eco_1         -0.081    -0.3      -0.002   0         0            61.8%
 =====  ============  ========  ========  =======  ========  ===========  ======
 
 Run r2 used a channel of 80 um between the SRAMs of a lane and stopped at
@@ -211,6 +216,12 @@ clean clone of that commit on eight threads (record 31). The eco_1 and
 eco_2 rows give each round's timing as the next round read it from its
 extracted wires, and the eco rows give the sign-off command's setup and
 hold, because the finish stage prints a met slack as 0.000 ns.
+Run t10 is ``make signoff`` from a clean clone of commit 2cda29a on eight
+threads, on a new machine of the same kind with the same tool versions. Its
+rows equal r15's to the last digit of each stage report, and its first ECO
+round again gave 219 unchanged clock nets their guides back. It was stopped
+in its second ECO round to free the machine, so it has no
+sign-off figures.
 
 Changes since release 1.0
 -------------------------

@@ -52,7 +52,7 @@ The history of the design and the flow since release 1.0 is kept in `runs/README
 
 ## Open
 
-- The first ECO round's incremental global route gives new guides to clock nets it did not change (219 in r15) with no overflow reported, for a cause not found, and the ECO gives them their old guides back (record 31).
+- The first ECO round's incremental global route gives new guides to clock nets it did not change (219 in r15 and t10), and the ECO gives them their old guides back (record 31). It routes 4,747 nets where 3,147 were to be rerouted, which fits a rip-up of the nets that cross gcells its first pass left overflowed, but no run or reading of the router's source has confirmed that cause.
 - The port registers meet their 0.5 ns bound at the slow corner with 0.024 ns to spare in r15 (record 31).
 - `doc/integration.rst` describes release 1.0 (r10), not r15 (record 25).
 - The clock leaf repair reads its arrival window in seconds against arrivals in nanoseconds, so its 0.1 ns window is in effect zero, and it is left so (record 27).
