@@ -144,6 +144,12 @@ t10    cts           -0.001    -0.0      met      --        --           61.1%
 t10    global route  -0.083    -0.4      -0.016   0         --           61.5%
 t10    route         -0.714    -55.6     -0.087   0         0            61.6%
 t10    eco_1         -0.081    -0.3      -0.002   0         0            61.8%
+r16    place         -0.098    -1.5      --       --        --           55.6%
+r16    cts           -0.001    -0.0      met      --        --           61.1%
+r16    global route  -0.083    -0.4      -0.016   0         --           61.5%
+r16    route         -0.714    -55.6     -0.087   0         0            61.6%
+r16    eco_1         -0.081    -0.3      -0.002   0         0            61.8%
+r16    eco_2         -0.011    -0.0      met      0         0            61.8%
 =====  ============  ========  ========  =======  ========  ===========  ======
 
 Run r2 used a channel of 80 um between the SRAMs of a lane and stopped at
@@ -222,6 +228,10 @@ rows equal r15's to the last digit of each stage report, and its first ECO
 round again gave 219 unchanged clock nets their guides back. It was stopped
 in its second ECO round to free the machine, so it has no
 sign-off figures.
+Run r16 is ``make signoff`` from a clean clone of commit d0bf10d on eight
+threads, meant as the release run of release 1.1 (record 32). Every stage
+report equals r15's. It was stopped during the block's DRC, so it has no
+sign-off figures yet.
 
 Changes since release 1.0
 -------------------------
@@ -336,6 +346,7 @@ Record                                Decision
 ``29_release_r12_r13.rst``            the ECO buffers SRAM inputs at their pins (r12, t3), make signoff run r13
 ``30_eco_margin_r14.rst``             the ECO aims above zero, swaps delay cells, reroutes long clock nets (t5 to t7, r14)
 ``31_clock_guides_r15.rst``           unchanged clock nets keep their guides through the ECO reroute (t8), make signoff run r15
+``32_release_r16.rst``                make signoff run r16 of commit d0bf10d to the block's DRC, and its views
 ====================================  ============================================================
 
 ``p08_placement_density.png`` is the placement density of p08 after

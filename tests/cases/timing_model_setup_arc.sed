@@ -3,5 +3,5 @@
 # ============================================================================
 
 /pin\("mst0_req_addr\[29\]"\)/,/pin\("mst0_req_addr\[28\]"\)/ {
-    /setup_rising/,/fall_constraint/ s/values\("[0-9]+\.[0-9]+"\)/values("1.80000")/
+    /setup_rising/,/fall_constraint/ s/values\("-?[0-9]+\.[0-9]+"\)/values("1.80000")/
 }
