@@ -1,5 +1,5 @@
-Release run r16: make signoff of commit d0bf10d, to the block's DRC
-=====================================================================
+Release run r16: make signoff of commit d0bf10d, block signed off
+===================================================================
 
 Run
 ---
@@ -10,8 +10,9 @@ the start, on a new machine of the same kind and with the same tool
 versions as t10 (OpenROAD 26Q2, Yosys 0.69+post, signoff 1.6d). The clone
 stayed on d0bf10d, and nothing else ran beside it apart from the view
 cases below, each on one thread. It started at 21:27 UTC and its stages
-ended as listed below. It was stopped in the block's sign-off step, while
-that step's DRC was still running, so r16 has no verdict yet.
+ended as listed below. The block's sign-off gave SIGNOFF PASS at 05:08;
+the sky130 reference and the project's own checks, which run after it,
+had not ended when this record was written.
 
 ==================  ============  =============================
 Stage               Ended         Duration
@@ -26,7 +27,7 @@ eco_2               01:56         45 min
 eco                 02:38         42 min
 finish, GDS         02:41         3 min
 views               02:52         11 min
-block sign-off      not ended     over 118 min at 04:50
+block sign-off      05:08         136 min (DRC 8,182 s)
 ==================  ============  =============================
 
 Stages
@@ -94,22 +95,31 @@ The block's sign-off run (``signoff run signoff/cerium_xbar.toml --record
     PASS  sdc          21 of 21 items passed, 1874 s
     PASS  mutants      2 of 2 items passed, 1984 s
 
-That is 27 checks passed, with drc still running: of its seven KLayout
-parts, six had ended with no marker, and the seventh (``extra0``) had run
-since 03:03. The static IR drop of the ``ir`` check was 2.04 mV on VDD
-(0.17%) and 1.76 mV on VSS (0.15%), as in r15. The mutant check listed
-survivors 0, 94 and 97 among its notes, as in r15. The summary figures
-(setup, hold, port skew, clock slew, power) are printed only at the end of
-the run, so they are not given here, and ``runs/signoff.csv`` was not
-rewritten. The sky130 reference and the project's own checks, which
-``make signoff`` runs after the block's sign-off, had not started.
+and then::
+
+    PASS  drc          3 of 3 items passed, 8182 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cerium_xbar: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures line gives setup +0.070655 ns, hold +0.050748 ns, 146.37 mW,
+78,406 synthesized cells and 9.5749e6 um of wire, and the
+``runs/signoff.csv`` that its ``--record`` wrote equals r15's line for
+line. The IR drop was 2.04 mV on VDD (0.17%) and 1.76 mV on VSS (0.15%).
+The mutant check lists survivors 0, 94, 97 and 104, as in r15. DRC took
+8,182 s against r15's 5,344 s; its ``extra0`` part alone ran from 03:03 to
+after 04:50, and the cause was not examined. Port skew, clock slew and
+cell slew were not read from the report before this record was written.
+The sky130 reference and the project's own checks had not ended.
 
 Views
 -----
 
 ``make views`` wrote every view of the README's hand-off table from the
 final database. ``make check-views`` of the same ``make signoff`` had not
-run when the run was stopped. The figures below were read from these
+ended when this record was written. The figures below were read from these
 views, for the integration notes: the placed instances of ``final.odb`` by type (122,015 cells,
 634 antenna diodes, 185,033 fill cells and 8 SRAMs), the GDS read back with
 KLayout's Python module (one top cell, 200 cells, bounding box equal to the
@@ -142,16 +152,15 @@ Figures against r15
 -------------------
 
 Every stage report, the ECO's own counts, the layout picture of the finish
-stage (``reports/final.png``, byte for byte) and the IR drop equal r15's.
-The other sign-off figures were not printed before the run was stopped.
+stage (``reports/final.png``, byte for byte), setup, hold, power, IR drop,
+the synthesized cell count and ``runs/signoff.csv`` equal r15's.
 
 Open
 ----
 
-* The block's sign-off of r16 (its DRC had not ended), the sky130
-  reference and the project's own checks. The build folder of r16 holds
-  every stage up to the views, whose inputs are hashed by content, so
-  ``make signoff`` in a new clean clone of d0bf10d on that folder runs only
-  the sign-off steps. That continuation is to be recorded here.
-* ``runs/signoff.csv``, the run table's eco row, the README, the release
-  and ``doc/integration.rst`` follow the verdict.
+* The sky130 reference and the project's own checks of r16 had not ended
+  when this record was written; r16's build folder keeps every stage, so a
+  clean clone of d0bf10d on it runs only the remaining steps.
+* Port skew, clock slew and cell slew of r16 are to be read from its
+  report, and the README, release 1.1 and ``doc/integration.rst`` follow
+  the own checks.

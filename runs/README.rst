@@ -230,8 +230,8 @@ in its second ECO round to free the machine, so it has no
 sign-off figures.
 Run r16 is ``make signoff`` from a clean clone of commit d0bf10d on eight
 threads, meant as the release run of release 1.1 (record 32). Every stage
-report equals r15's. It was stopped during the block's DRC, so it has no
-sign-off figures yet.
+report equals r15's, and its block sign-off gave SIGNOFF PASS with r15's
+setup (+0.071 ns) and hold (+0.051 ns).
 
 Changes since release 1.0
 -------------------------
@@ -346,7 +346,7 @@ Record                                Decision
 ``29_release_r12_r13.rst``            the ECO buffers SRAM inputs at their pins (r12, t3), make signoff run r13
 ``30_eco_margin_r14.rst``             the ECO aims above zero, swaps delay cells, reroutes long clock nets (t5 to t7, r14)
 ``31_clock_guides_r15.rst``           unchanged clock nets keep their guides through the ECO reroute (t8), make signoff run r15
-``32_release_r16.rst``                make signoff run r16 of commit d0bf10d to the block's DRC, and its views
+``32_release_r16.rst``                make signoff run r16 of commit d0bf10d, block signed off, and its views
 ====================================  ============================================================
 
 ``p08_placement_density.png`` is the placement density of p08 after
