@@ -300,11 +300,12 @@ A held repeat waits for at most the hold window of ``HOLD_WINDOW`` backplane cyc
 It is answered with data as soon as the entry's first data beat is in the block, or with ERROR as soon as the entry is marked ERROR.
 When the window ends first, it is answered with RETRY and the entry stays.
 A RETRY answered by the target during the window does not end the hold.
-The window is measured from the handshake of the repeat to the handshake of the first OK completion beat for the entry on the target completion link, with the tolerance of section 1.3.
+The window is measured from the handshake of the repeat to the arrival of the entry's first OK completion beat in the master's delayed table, which follows its handshake on the target completion link by the wait of section 5.1, with the tolerance of section 1.3.
 When no answer arrives, the RETRY beat is presented on the master's completion link 2 x ``HOLD_WINDOW`` + 6 core cycles after the handshake of the repeat.
+A repeat taken while answers to earlier requests of its master are still being read out is looked up when the last of them has been read out, and its hold window and the time of its RETRY count from then.
 
 An entry whose completion is complete is kept for the discard time of ``DISCARD_TIME`` backplane cycles.
-The discard time is measured from the handshake of the completion's last beat on the target link, or from the timeout that marked the entry ERROR.
+The discard time is measured from the arrival of the completion's last beat in the master's delayed table, which follows its handshake on the target link by the wait of section 5.1, or from the timeout that marked the entry ERROR.
 A repeat taken within that time receives the answer, however long it then waits in the block.
 A repeat taken while an earlier repeat of the same request waits for its answer, or while that answer goes out, receives the same answer, and the entry is freed after the last of them.
 An entry that is not collected by then is freed, and a later repeat matches no entry, so it allocates a new entry and the transaction is sent to the target again.
@@ -506,7 +507,7 @@ Cause                  Wait                                                     
 A burst whose first beat waits in the block only because the master's previous burst has not yet been taken is not in a counted wait, whatever the limit of either target.
 Cycles in which a completion beat that the target has delivered still waits inside the block are not counted for ``COMPLETION_STALL``, so the block's own backpressure is never counted.
 The beats of one target pass to the masters one per backplane cycle, in the order in which the target delivered them and after any ERROR beat that the block sends from that target.
-Each waits at most one more backplane cycle for each other target that is completing to the same master at the time, because the targets take turns at each master.
+Each waits for the beats that its target delivered before it, and then at most one more backplane cycle for each other target that is completing to the same master at the time, because the targets take turns at each master.
 The pause holds every ``COMPLETION_STALL`` count of the target, also that of a request whose own answer is not among the waiting beats.
 A ``TAG_WAIT`` is not counted while every tag of the target that is not free is one retired at a core reset (section 7.1).
 

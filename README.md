@@ -63,7 +63,6 @@ The history of the design and the flow since release 1.0 is kept in `runs/README
   - a data phase left over from the fabric reset is dropped, so no register loads at the release without a transfer (commit 310f5f5);
   - each clock domain sees the other's reset only as a synchronous clear of its handshake ends (commit f91a56c).
   Their layout, run r17, has not yet been signed off, so the current RTL is not signed off and has no release.
-- The hold window of a repeat that waited behind a busy answer path is counted from the table's decision, not from the repeat's handshake, so it can be longer than the interface specification states (section 4.4). This was found by reading the RTL and was not tested or changed.
 - The first ECO round's incremental global route gives new guides to clock nets it did not change (219 in r15 and t10), and the ECO gives them their old guides back (record 31). It routes 4,747 nets where 3,147 were to be rerouted, which fits a rip-up of the nets that cross gcells its first pass left overflowed, but no run or reading of the router's source has confirmed that cause.
 - The port registers met their 0.5 ns bound at the slow corner with 0.024 ns to spare in r15 (record 31), and miss it in r17 by 0.131 ns, with 248 of 2,442 over (record 33). Lane 0's registers, `u_front_0.spare[76]` the latest, were already the latest at route, and the ECO rounds added about 0.03 ns to them. The clock tree or the ECO stage has to bring them back before the block can be signed off.
 - In r17 the head multiplexer of lane 2 lies in the lane's SRAM channel, where the port data enter it, so its select and its result cross the channel, and each ECO round rerouted some of those nets the long way round (record 33). The plan keeps the channel for the read data registers and the SRAM control. The placement was not changed, and the last buffer sizing met setup on the routed wires.
