@@ -30,7 +30,7 @@ export CORE_WIDTH CORE_HEIGHT DIE_MARGIN MACRO_WEST_GAP MACRO_CHANNEL
 export MACRO_BACK_GAP MACRO_HALO_X MACRO_HALO_Y PIN_ORDER SCAN_CHAINS ROUTING_LAYERS
 export PLACE_DENSITY TIMING_DRIVEN REPEATER_DONT_USE
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_WIRE_LAYER CTS_LEAF_REACH CTS_LEAF_WINDOW CTS_SINK_REACH HOLD_MARGIN
-export FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS ECO_SLEW_MARGIN ECO_DRIVE_BUFFER ECO_CLOCK_SLEW ECO_MACRO_SLEW ECO_PATH_SLEW ECO_SETUP_MARGIN ECO_PORT_WINDOW ECO_HOLD_SWAP ECO_FIX_MARGIN ECO_FIX_BUFFERS
+export FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS ECO_SLEW_MARGIN ECO_DRIVE_BUFFER ECO_CLOCK_SLEW ECO_MACRO_SLEW ECO_PATH_SLEW ECO_SETUP_MARGIN ECO_PORT_WINDOW ECO_HOLD_SWAP ECO_FIX_MARGIN ECO_FIX_BUFFERS ECO_CLOCK_LATE ECO_CLOCK_DETOUR
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -70,14 +70,18 @@ settings_eco        = $(settings_eco_1)
 inputs_eco_4        = $(BUILD)/eco.odb $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/eco.tcl
 spef_eco_4          = $(BUILD)/eco.spef
 settings_eco_4      = $(settings_eco_1)
-inputs_eco_fix      = $(BUILD)/eco_4.odb $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/eco_fix.tcl
-spef_eco_fix        = $(BUILD)/eco_4.spef
+inputs_eco_clock    = $(BUILD)/eco_4.odb $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/eco_clock.tcl
+spef_eco_clock      = $(BUILD)/eco_4.spef
+settings_eco_clock  = ECO_CLOCK_LATE ECO_CLOCK_DETOUR CTS_CLUSTER_DIAMETER FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
+inputs_eco_fix      = $(BUILD)/eco_clock.odb $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/eco_fix.tcl
+spef_eco_fix        = $(BUILD)/eco_clock.spef
 settings_eco_fix    = HOLD_MARGIN ECO_FIX_MARGIN ECO_FIX_BUFFERS FILL_CELLS ANTENNA_CELL ROUTE_ITERATIONS
 inputs_extract_route = $(BUILD)/route.odb flow/open.tcl flow/pin_cells.tcl flow/extract.tcl
 inputs_extract_eco_1 = $(BUILD)/eco_1.odb flow/open.tcl flow/pin_cells.tcl flow/extract.tcl
 inputs_extract_eco_2 = $(BUILD)/eco_2.odb flow/open.tcl flow/pin_cells.tcl flow/extract.tcl
 inputs_extract_eco  = $(BUILD)/eco.odb flow/open.tcl flow/pin_cells.tcl flow/extract.tcl
 inputs_extract_eco_4 = $(BUILD)/eco_4.odb flow/open.tcl flow/pin_cells.tcl flow/extract.tcl
+inputs_extract_eco_clock = $(BUILD)/eco_clock.odb flow/open.tcl flow/pin_cells.tcl flow/extract.tcl
 inputs_finish       = $(BUILD)/eco_fix.odb $(SDC_FILES) flow/open.tcl flow/pin_cells.tcl flow/finish.tcl
 settings_finish     = FILL_CELLS
 
@@ -101,13 +105,15 @@ $(BUILD)/stamps/eco_1.sha:        | $(BUILD)/route.odb $(BUILD)/route.spef
 $(BUILD)/stamps/eco_2.sha:        | $(BUILD)/eco_1.odb $(BUILD)/eco_1.spef
 $(BUILD)/stamps/eco.sha:          | $(BUILD)/eco_2.odb $(BUILD)/eco_2.spef
 $(BUILD)/stamps/eco_4.sha:        | $(BUILD)/eco.odb $(BUILD)/eco.spef
-$(BUILD)/stamps/eco_fix.sha:      | $(BUILD)/eco_4.odb $(BUILD)/eco_4.spef
+$(BUILD)/stamps/eco_clock.sha:    | $(BUILD)/eco_4.odb $(BUILD)/eco_4.spef
+$(BUILD)/stamps/eco_fix.sha:      | $(BUILD)/eco_clock.odb $(BUILD)/eco_clock.spef
 $(BUILD)/stamps/finish.sha:       | $(BUILD)/eco_fix.odb
 $(BUILD)/stamps/extract_route.sha: | $(BUILD)/route.odb
 $(BUILD)/stamps/extract_eco_1.sha: | $(BUILD)/eco_1.odb
 $(BUILD)/stamps/extract_eco_2.sha: | $(BUILD)/eco_2.odb
 $(BUILD)/stamps/extract_eco.sha:  | $(BUILD)/eco.odb
 $(BUILD)/stamps/extract_eco_4.sha: | $(BUILD)/eco_4.odb
+$(BUILD)/stamps/extract_eco_clock.sha: | $(BUILD)/eco_clock.odb
 
 FORCE:
 
@@ -184,10 +190,18 @@ $(BUILD)/eco_4.odb: $(BUILD)/stamps/eco_4.sha
 $(BUILD)/eco_4.spef: $(BUILD)/stamps/extract_eco_4.sha
 	STAGE=eco_4 $(call run,$(OPENROAD) flow/extract.tcl,extract_eco_4)
 
+# Branches of the register clock tree that arrive late lose the buffers that
+# split no wire, before the last sizing, which times the result
+$(BUILD)/eco_clock.odb: $(BUILD)/stamps/eco_clock.sha
+	ECO_FROM=eco_4 ECO_TO=eco_clock $(call run,$(OPENROAD) flow/eco_clock.tcl,eco_clock)
+
+$(BUILD)/eco_clock.spef: $(BUILD)/stamps/extract_eco_clock.sha
+	STAGE=eco_clock $(call run,$(OPENROAD) flow/extract.tcl,extract_eco_clock)
+
 # The last violations are mended by buffer sizing timed on the extracted
 # wires, because each round's repair times the nets it changes on estimates
 $(BUILD)/eco_fix.odb: $(BUILD)/stamps/eco_fix.sha
-	ECO_FROM=eco_4 ECO_TO=eco_fix $(call run,$(OPENROAD) flow/eco_fix.tcl,eco_fix)
+	ECO_FROM=eco_clock ECO_TO=eco_fix $(call run,$(OPENROAD) flow/eco_fix.tcl,eco_fix)
 
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.sha
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)

@@ -656,7 +656,8 @@ The error record and the fairness timers launch paths with 1 to 5 ns to spare, s
 The ECO stage's own timing estimates the nets that it changes and misses their routes' detours, so in r13 both rounds ended setup repair at zero and measured -0.25 ns once routed and extracted.
 Setup repair, useful skew and the clock gate step therefore aim for 0.3 ns above zero (``ECO_SETUP_MARGIN``), and hold repair keeps that margin.
 Each clock leaf net that feeds a register still within the margin of missing setup after sizing gets up to four ``sg13g2_buf_8`` after its driver, as long as every register on the net keeps the added delay and 0.2 ns more on its own launch paths.
-A leaf with port registers takes a buffer only while its latest port register arrives less than 0.2 ns after the port registers' mean at the slow corner (``ECO_PORT_WINDOW``), well inside the 0.5 ns that sign-off allows.
+A leaf with port registers takes a buffer only while its latest port register arrives less than 0.2 ns after the port registers' mean at the slow corner (``ECO_PORT_WINDOW``).
+Sign-off counts its 0.5 ns from the mean of all the clock's registers instead, which in run r17 came 0.31 ns before the port registers' mean, so this window does not keep a leaf inside the sign-off bound (run record 33).
 A clock gate whose enable is within the margin of missing setup gets up to four ``sg13g2_buf_8`` on its own clock pin under the same condition for the registers it gates, none of them a port register.
 A hold delay cell on a path that misses setup on the extracted wires becomes a buffer or a shorter delay cell where the hold slack at its output allows it (``ECO_HOLD_SWAP``).
 The incremental global route of the first ECO round gives new guides to some clock tree nets that the ECO did not change, 219 of them in trial t8, and destroys their wires.
@@ -665,7 +666,10 @@ Each such net therefore gets its guides from before the round back, as long as i
 The ECO stage runs four rounds, and a round that finds every limit met keeps its database as it is.
 The third is there because in trial t6 its delay cell swap met setup where two rounds left -0.131 ns.
 The fourth is there because a round can route nets long where it reroutes many of them in a full channel, and in run r17 the third round still left one path at -0.091 ns and one antenna violation (run record 33).
-A last stage then resizes the buffers of each path within 0.05 ns of missing setup to ``sg13g2_buf_4`` or ``sg13g2_buf_8`` (``ECO_FIX_MARGIN``, ``ECO_FIX_BUFFERS``), and each buffer that drives a net over the slew limit, timed on the extracted wires, and routes their nets again.
+After the rounds, each branch of the register clock tree whose earliest register arrives more than 0.3 ns after the mean of all the clock's registers at the slow corner (``ECO_CLOCK_LATE``) loses the buffers that delay it and split no wire: those that the clock tree stage put among buffers of the tree, and tree buffers more than 100 um outside the box of their driver and loads (``ECO_CLOCK_DETOUR``).
+Their loads are connected to the net before them, and the nets are routed again.
+In run r17 the branch of lane 0's west port registers and that of the south-west corner arrived up to 0.63 and 0.58 ns after that mean, where sign-off allows a port register 0.5 ns (run record 33).
+A last stage then repairs hold, which a branch that now launches earlier can lose, and resizes the buffers of each path within 0.05 ns of missing setup to ``sg13g2_buf_4`` or ``sg13g2_buf_8`` (``ECO_FIX_MARGIN``, ``ECO_FIX_BUFFERS``), and each buffer that drives a net over the slew limit, timed on the extracted wires, and routes their nets again.
 The rounds time the nets of the cells they change on placement estimates, and in r17 the fourth round's repair ended at +0.270 ns on them while the routed result read -0.147 ns.
 
 The SRAM inputs have a slew limit of 0.595 ns at the slow corner, against the 1 ns that the constraints set for the cells, and a long route to an input can break it after repair.

@@ -120,3 +120,9 @@ ECO_HOLD_SWAP        = sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 # own routes, and the sizes that it may give them
 ECO_FIX_MARGIN       = 0.05
 ECO_FIX_BUFFERS      = sg13g2_buf_4 sg13g2_buf_8
+# A branch of the register clock tree whose earliest register arrives more
+# than this after the register mean at slow (ns) loses its buffers that split
+# no wire, and a tree buffer more than ECO_CLOCK_DETOUR (um) outside the box
+# of its driver and loads counts as a detour
+ECO_CLOCK_LATE       = 0.3
+ECO_CLOCK_DETOUR     = 100

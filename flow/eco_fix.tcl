@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_fix.tcl : buffer sizing for the last setup and slew misses
+# eco_fix.tcl : hold repair and buffer sizing for the last misses
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
@@ -38,8 +38,8 @@ proc slew_nets {} {
 }
 
 report_stage_timing ${to}_before
-if {[worst_setup] >= 0 && ![llength [slew_nets]]} {
-    utl::report "ECO fix: $from meets setup and slew and is kept as it is"
+if {[worst_setup] >= 0 && [worst_hold] >= 0 && ![llength [slew_nets]]} {
+    utl::report "ECO fix: $from meets setup, hold and slew and is kept as it is"
     save_checkpoint $to
     exit
 }
@@ -55,6 +55,25 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+# A clock branch that loses buffers in the stage before launches earlier: in
+# a trial on r17 the SRAM data inputs that lane 0's west branch feeds missed
+# hold by up to 0.18 ns at the slow corner once that branch had lost two. Hold
+# repair adds delay cells on the extracted wires, with the nets of the new
+# cells on placement estimates, read first for that reason as in the ECO
+# rounds, and keeps the setup slack of the pins it delays. It runs before the
+# sizing, which takes no size that leaves hold below HOLD_MARGIN.
+estimate_parasitics -placement
+read_corner_spef $build/$from.spef both
+if {[worst_hold] < $::env(HOLD_MARGIN)} {
+    hold_mode_pins 0
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    hold_mode_pins 1
+    utl::report [format "ECO fix: hold repair leaves hold at %.3f ns and setup at %.3f ns" [worst_hold] [worst_setup]]
+}
 
 # ----------------------------------------------------------------------------
 # Sizing on the extracted wires

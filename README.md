@@ -94,7 +94,7 @@ Each stage is rebuilt when the content of its inputs or settings changes.
 | Target | What it builds or runs |
 |---|---|
 | `make synth` | flat IHP netlist, `build/cerium_xbar/synth.v` |
-| `make floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `route`, `eco` | one checkpoint database per stage in `build/cerium_xbar/`, the ECO stage in four rounds (`eco_1.odb`, `eco_2.odb`, `eco.odb`, `eco_4.odb`) and a last buffer sizing (`eco_fix.odb`) |
+| `make floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `route`, `eco` | one checkpoint database per stage in `build/cerium_xbar/`, the ECO stage in four rounds (`eco_1.odb`, `eco_2.odb`, `eco.odb`, `eco_4.odb`), the late clock branches (`eco_clock.odb`) and a last hold repair and buffer sizing (`eco_fix.odb`) |
 | `make finish`, `gds` | final database, scan-inserted netlist, DEF, nominal SPEF and GDS |
 | `make views` | every hand-off view: GDS, abstract LEF and pin table, scan chain table, Liberty and SPEF at slow, typical and fast, and one standalone SDC per mode (`doc/integration.rst`, section 2) |
 | `make check-views` | the checks of the abstract, the timing models and the hand-off SDC |
