@@ -336,12 +336,133 @@ That part of the mend rests on the trace of the synthesized netlist above,
 in which each domain's copy of the other reset reaches only the data pins
 of synchronizer first stages.
 
+Late clock branches
+-------------------
+
+The port registers that the block sign-off found late all sat in two
+branches of the register clock tree. Their clock paths, read on the fourth
+round's extracted SPEF at the slow corner with a script outside the
+project, showed buffers that delay a whole branch and shorten no wire:
+
+- ``clkbuf_near_1262324`` and ``clkbuf_near_1162323``, which the clock tree
+  stage puts beside a group of sinks far from their driver, here each beside
+  a single tree buffer (``clkbuf_5_10_1`` and ``clkbuf_5_0_0``), adding
+  0.163 and 0.206 ns;
+- ``clkbuf_5_10_1_clk_core_regs`` at (333, 983) um, while its driver
+  ``clkbuf_5_10_0`` and its four loads stand near y = 1,255 um, so the wire
+  ran 270 um down to it and back up. Lane 0's west port registers, such as
+  ``u_front_0.spare[76]``, arrived 3.676 ns after the clock edge, against
+  a register mean of 3.045 ns in the sign-off.
+
+The sign-off's mean is that of every register of the clock, 15,719 clock
+pins, while the ECO rounds and the earlier script took the mean of the port
+registers alone (3.355 ns), which explains the difference noted above.
+
+Commit 113b11a adds the ``eco_clock`` stage between the fourth round and
+``eco_fix``. In each branch whose earliest register arrives more than
+0.3 ns after the register mean at the slow corner it takes out the
+``clkbuf_near`` buffers that drive only tree buffers, and tree buffers
+more than 100 um outside the box of their driver and loads, and routes the
+nets that take their loads again. On r17's ``eco_4`` database it took out
+nine ``clkbuf_near`` buffers and ``clkbuf_5_10_1``, ``clkbuf_7_8_0`` and
+``clkbuf_7_12_0``, and rerouted nine clock nets with no routing or antenna
+violation. A first version, which took a ``clkbuf_near`` buffer only when
+it drove a single tree buffer, left the corner's registers behind
+``clkbuf_near_2862340`` at +0.489 ns, and was not kept.
+
+Lane 0's west branch came about 0.5 ns earlier, and its registers'
+launches into five SRAM data inputs of lanes 0 and 1 then missed hold by
+up to 0.184 ns at the slow corner. ``eco_fix`` therefore repairs hold
+before it sizes buffers. On the ``eco_clock`` database it inserted 45 hold
+buffers, resized the same three buffers as before, and rerouted 773 nets
+with no routing violation after one antenna repair.
+
+Measured with the same script on each extracted database, over the 2,355
+registers on port paths in the sign-off's timing tables of the earlier
+run:
+
+===============  ===========  =============  ==========  ==========
+Database         Latest port  Earliest port  Setup       Hold
+===============  ===========  =============  ==========  ==========
+``eco_clock``    +0.417 ns    -0.207 ns      -0.154 ns   -0.184 ns
+final            +0.416 ns    -0.209 ns      +0.082 ns   +0.046 ns
+===============  ===========  =============  ==========  ==========
+
+The latest port register is now ``u_front_2.head[19]``, behind the useful
+skew buffer ``eco_2_skew_366824`` of the second round. The finish stage
+reports setup met with +0.082 ns on the west inputs.
+
+Block sign-off of commit 6b8dc6e
+--------------------------------
+
+A block sign-off of commit 113b11a, started at 10:18 from a clean clone,
+reported for both slew rows of ``signoff/pending`` "nothing fails under the
+pending row: remove the row", so it was stopped at 10:36, the rows were
+removed (commit 6b8dc6e), and ``make -j 4 views`` and ``make signoff`` ran
+from a clean clone of commit 6b8dc6e in the project's folder, with the build
+folder of the run linked in. The flow stages found their stamps unchanged
+and the views were built again by file date. By 13:08 the block sign-off
+had printed the lines below, with its DRC still running::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  placement    3 of 3 items passed, 81 s
+   PASS  structure    7 of 7 items passed, 126 s
+   PASS  grid         7 of 7 items passed, 182 s
+   PASS  antenna      1 of 1 items passed, 223 s
+   PASS  bench        16 of 16 items passed, 230 s
+   PASS  crossings    7 of 7 items passed, 312 s
+   PASS  equiv        6 of 6 items passed, 342 s
+   PASS  coverage     3 of 3 items passed, 379 s
+   PASS  macros       7 of 7 items passed, 505 s
+   PASS  parasitics   3 of 3 items passed, 636 s
+   PASS  electrical   19 of 19 items passed, 637 s
+   PASS  slack        39 of 39 items passed, 643 s
+   PASS  corners      12 of 12 items passed, 644 s
+   PASS  gatesim      24 of 24 items passed, 842 s
+   PASS  power        4 of 4 items passed, 1030 s
+   PASS  mutants      2 of 2 items passed, 1080 s
+   PASS  routing      6 of 6 items passed, 1265 s
+   PASS  ir           2 of 2 items passed, 1313 s
+   PASS  rtl          7 of 7 items passed, 1376 s
+   PASS  exceptions   3 of 3 items passed, 1680 s
+   PASS  clocks       16 of 16 items passed, 1680 s
+   PASS  constrained  19 of 19 items passed, 1681 s
+   PASS  sdc          21 of 21 items passed, 1683 s
+   PASS  lvs          10 of 10 items passed, 1885 s
+
+The port register figures below were read from that run's timing tables,
+over the 2,355 registers on port paths that they list, against the mean of
+all 15,719 register clock pins, with a script outside the project:
+
+=======  ==========  ==========  ==========
+Corner   Mean        Latest      Earliest
+=======  ==========  ==========  ==========
+slow     3.034 ns    +0.416 ns   -0.209 ns
+typical  1.928 ns    +0.316 ns   -0.146 ns
+fast     1.322 ns    +0.263 ns   -0.106 ns
+=======  ==========  ==========  ==========
+
+The sky130 reference (``make signoff-reference``) and the project's own
+checks ran from the project's folder at the same content of every input,
+while the block sign-off was in its DRC, because ``make signoff`` would
+have run them only after it. The reference passed 10 of 10 items with
+68,825 cells. The floorplan, abstract, timing model, scan shift (16 chains,
+3,710 shift cycles), four-state (35 control outputs known after reset),
+clock report, utilization (46.0%) and log comparison (48 runs, 305,328
+beats equal) checks passed. The hand-off SDC check failed in the shift
+mode with 2 unconstrained endpoints, the D pins of the two synchronizers
+``u_control.u_core_reset_seen_sync`` and
+``u_control.u_fabric_reset_seen_sync`` that the fourth mend added: with
+``test_mode`` high the reset synchronizers pass the raw reset ports, which
+these first stages then sample as data. The functional mode passed.
+
 Not done
 --------
 
-The block sign-off was still in its ``drc`` check when this record was
-written, and it was stopped before its verdict. The sky130 reference and
-the project's own checks of ``make signoff`` have not run on r17. The
-``eco_fix`` database of commit 3070096, which clears the slew miss, has had
-no finish stage, views or sign-off. The port register skew has no fix yet,
-so a sign-off of that database would still fail on it.
+The clock tree stage was not changed, so a layout from the tree up would
+again put buffers among tree buffers, which ``eco_clock`` then takes out.
+The shift mode's hand-off SDC miss is open. The block sign-off's DRC, started at 10:55, was still running at 13:08 with one of its six rule decks left, and the run was stopped there to land, so the run gave no verdict and r17 is not signed off. A block sign-off of commit 6b8dc6e has to run again to its end.

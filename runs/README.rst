@@ -160,6 +160,8 @@ r17    eco_2         -1.485    -4.9      met      0         0            62.1%
 r17    eco           -0.091    -0.1      met      0         0            62.1%
 r17    eco_4         -0.147    -0.1      met      0         0            62.1%
 r17    eco_fix       +0.148    0.0       met      0         0            62.1%
+r17    eco_clock     -0.154    -0.2      -0.184   0         0            62.1%
+r17    eco_fix       +0.082    0.0       met      0         0            62.1%
 =====  ============  ========  ========  =======  ========  ===========  ======
 
 Run r2 used a channel of 80 um between the SRAMs of a lane and stopped at
@@ -249,7 +251,11 @@ continued from its kept stages at commits b3a48d8, dc75e09, cc0b198 and
 Its rows are the stage reports. The route row and each ECO round's row
 are the next stage's reading of that database and its extracted SPEF,
 and the ``eco`` row of r17 had one antenna violation, which the fourth
-round repaired. The ``eco_fix`` row is the finish stage's report.
+round repaired. The first ``eco_fix`` row is the finish stage's report of
+that stage at commit cc0b198, on the fourth round's database. The last two
+rows are the stages of commit 113b11a: ``eco_clock`` as ``eco_fix`` read it
+before its repairs, and ``eco_fix`` as the finish stage read it. The block
+sign-off of r17 is that of a clean clone of commit 6b8dc6e (record 33).
 
 Changes since release 1.0
 -------------------------

@@ -10,44 +10,47 @@ The same RTL with the sky130 wrappers is synthesized as the reference level `cer
 
 ![Routed layout of run r17](runs/r17_layout.png)
 
-Run r15 signed off the block at commit 795beb0: `signoff run` gave SIGNOFF PASS on `cerium_xbar` with all 29 of its checks passing and nothing in `signoff/pending`.
-The RTL has since been mended in four places, listed under Open, so the RTL of this commit is not signed off.
-Its layout is run r17, `make signoff` of commit 77f1d2a on 14 threads, continued at commit 4120dd5 after the flow gained a fourth ECO round and a last buffer sizing (record 33). Its block sign-off met setup and hold at every corner and passed LVS, crossings, IR drop, power, routing and antennas, but failed two checks, which `signoff/pending` lists with their figures. Its DRC had not ended when this was written, and the sky130 reference and the project's own checks have not run on r17. The two misses are the port registers' clock arrivals (0.631 ns from their mean at the slow corner, against 0.5 ns) and the slew of one scan enable net (1.135 ns, against 1 ns). Commit 3070096 resizes that net's driver in the last stage, and a new extraction of its result shows no pin over its slew limit and setup met by 0.148 ns, but no sign-off run has followed it yet.
+Run r15 signed off the block at commit 795beb0 with SIGNOFF PASS. The RTL has since been mended in four places, each with a bench check that failed before the mend (record 33):
+- a repeat taken inside the discard time keeps its entry while it waits to be decided (commit 8375918, `test=retry`);
+- a burst-stall abort also ends the burst's beat waiting in the front end's beat register (commit 79a52b4, `test=timeout`);
+- a data phase left over from the fabric reset is dropped, so no register loads at the release without a transfer (commit 310f5f5, `test=reset_fabric`);
+- each clock domain sees the other's reset only as a synchronous clear of its handshake ends (commit f91a56c), shown by the sign-off's crossing report, where each raw reset reaches only reset synchronizers.
+
+Their layout is run r17, `make signoff` of commit 77f1d2a on 14 threads, continued from its kept stages as the flow gained a fourth ECO round, a stage for late clock branches and a last hold repair and buffer sizing (record 33).
+Its block sign-off from a clean clone of commit 6b8dc6e, with nothing in `signoff/pending`, passed every check that had ended, 27 of them with LVS, timing at every corner, the port register bound, the clocks and the electrical limits, but its DRC was still running after 2 h 13 min when this was written and the run was stopped, so it gave no verdict and the current RTL is not yet signed off.
+The sky130 reference and the project's own checks ran on r17's views, and one own check fails: the hand-off SDC of the shift mode leaves 2 endpoints unconstrained (listed under Open).
 
 ## Targets and results
 
 Each target of the specification is listed below with its measured figure and the run that gave it.
-Run r15 is `make signoff` from a clean clone of commit 24cdd89 on eight threads, moved on to commit 795beb0 before its sign-off step, which changed no input of a flow stage (record 31).
-Bench figures come from its sign-off run.
-The layout and sign-off figures are those of the RTL before the four mends.
-On the current RTL the bench gives the same throughput and latencies, coverage is 99.3% of lines and 98.6% of branches (the CI check of commit ee72859), and 28 of 30 mutants and 17 of 20 in control are caught (`signoff run --only mutants` on commit f6cfe67).
-Run r17 placed the current RTL at -0.065 ns (TNS -0.46 ns) and global-routed it at -0.088 ns (TNS -0.24 ns) with no overflow and hold met. Its ECO rounds left long routes in lane 2's channel (-1.344, -1.485, -0.091 and -0.147 ns), and the last buffer sizing ended at +0.148 ns in the finish stage's report (record 33).
+Run r17 is described above and in record 33. Bench, timing, clock and electrical figures come from its block sign-off run; the sky130 reference and the project's own checks ran on the same views.
+The port register figures are the latest and earliest arrival among the registers on port paths in the sign-off's timing tables, against its register mean, read from its tables with a script outside the project.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, four disjoint pairs | at least 2,100 MB/s | 2,133.3 MB/s | r15, bench, test=workload |
-| Posted write latency, west to east | at most 9 core cycles | 8 (6 without a switch of target) | r15, bench, test=latency |
-| Completion latency, east to west | at most 9 core cycles | 6 | r15, bench, test=latency |
-| Core clock setup, placed, slow corner | at least -0.375 ns (5% of 7.5 ns) | -0.098 ns (TNS -1.5 ns) | r15, place |
-| Core clock setup, routed, slow corner | met | +0.071 ns | r15, sign-off |
-| Hold, every corner and mode | met | +0.051 ns at worst, fast corner | r15, sign-off |
-| Fabric clock, routed | met | met | r15, sign-off |
-| Starting utilization | 46% | 46.4% (55.6% placed, 61.1% after the tree, 61.8% final) | r15, stage reports |
+| Throughput, four disjoint pairs | at least 2,100 MB/s | 2,133.3 MB/s | r17, bench, test=workload |
+| Posted write latency, west to east | at most 9 core cycles | 8 (6 without a switch of target) | r17, bench, test=latency |
+| Completion latency, east to west | at most 9 core cycles | 6 | r17, bench, test=latency |
+| Core clock setup, placed, slow corner | at least -0.375 ns (5% of 7.5 ns) | -0.065 ns (TNS -0.5 ns) | r17, place |
+| Core clock setup, routed, slow corner | met | +0.082 ns | r17, sign-off |
+| Hold, every corner and mode | met | +0.046 ns at worst, fast corner | r17, sign-off |
+| Fabric clock, routed | met | met | r17, sign-off |
+| Starting utilization | 46% | 46.0% (55.7% placed, 61.3% after the tree, 62.1% final) | r17, utilization check and stage reports |
 | Outline, about 2:1 | fixed at RTL freeze | core 3,060.96 x 1,530.90 um, die 3,081.12 x 1,553.58 um (4.787 mm2) | freeze, e702ebb |
-| Cell count | planned 31,000, size check at 1.5 x 62,000 | 78,406 synthesized at `DTT_ENTRIES` = 4 (78,379 without buffers and ties) | r15, sign-off |
-| Port registers near the mean clock arrival | within 0.5 ns of their mean | 0.476 ns at the slow corner, 0.358 ns at typical, 0.286 ns at fast | r15, sign-off |
-| Clock slew | at most 150 ps at typical | 105.9 ps | r15, sign-off |
-| Static IR drop | at most 3% per rail | 0.17% on VDD, 0.15% on VSS | r15, sign-off |
-| Power, workload run | no bound | 146.4 mW | r15, sign-off |
-| Slew, capacitance and fanout | within the kit's and the SRAM's limits | met, worst cell slew 0.994 ns at slow | r15, sign-off |
-| DRC, LVS, antennas, routing | clean | DRC clean (density not checked), LVS 10 of 10 items, antennas and routing clean | r15, sign-off |
-| Mutants caught | 85% of all, 70% in control | 96.7% (29 of 30) and 85% in control (17 of 20) | r15, sign-off |
-| Coverage, lines and branches | at least 90% | 99.3% and 98.6% | r15, sign-off |
-| Sky130 reference | no unmapped cells, same bench | 68,266 cells, all 10 function and logic checks pass, gatesim 24 of 24 | r15, reference sign-off run |
-| Log comparison, reference against IHP netlist | beat for beat | 48 of 48 runs equal, 293,624 beats | r15, `make compare-logs` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, 5 not applicable | r15, sign-off |
+| Cell count | planned 31,000, size check at 1.5 x 62,000 | the size check passed, 2 of 2 items (count not read) | r17, sign-off |
+| Port registers near the mean clock arrival | within 0.5 ns of the register mean | latest +0.416 ns, earliest -0.209 ns at slow; +0.316 and -0.146 ns at typical; +0.263 and -0.106 ns at fast | r17, sign-off (clocks 16 of 16) |
+| Clock slew | at most 150 ps at typical | met | r17, sign-off (clocks 16 of 16) |
+| Static IR drop | at most 3% per rail | met | r17, sign-off (ir 2 of 2) |
+| Power, workload run | no bound | pass, 4 of 4 items (figure not read) | r17, sign-off |
+| Slew, capacitance and fanout | within the kit's and the SRAM's limits | met | r17, sign-off (electrical 19 of 19) |
+| DRC, LVS, antennas, routing | clean | DRC not finished, LVS 10 of 10 items, antennas and routing clean | r17, sign-off |
+| Mutants caught | 85% of all, 70% in control | 93.3% (28 of 30) and 85% in control (17 of 20) | r17, sign-off |
+| Coverage, lines and branches | at least 90% | pass, 3 of 3 items | r17, sign-off |
+| Sky130 reference | no unmapped cells, same bench | 68,825 cells, all 10 function and logic checks pass, gatesim 24 of 24 | r17, reference sign-off run |
+| Log comparison, reference against IHP netlist | beat for beat | 48 of 48 runs equal, 305,328 beats | r17, `make compare-logs` |
+| Sign-off | SIGNOFF PASS | no verdict: 27 checks passed, 2 not applicable, DRC stopped unfinished | r17, sign-off |
 
-The project's own checks all passed in r15: floorplan, abstract, timing models at three corners, hand-off SDC in both modes, scan shift through 16 chains, the four-state simulation, the clock report, utilization and the log comparison.
+The project's own checks on r17 passed except one: floorplan, abstract, timing models at three corners, the hand-off SDC of the functional mode, scan shift through 16 chains, the four-state simulation, the clock report, utilization and the log comparison passed, and the hand-off SDC of the shift mode failed with 2 unconstrained endpoints (listed under Open).
 
 ## Release
 
@@ -57,17 +60,13 @@ The history of the design and the flow since release 1.0 is kept in `runs/README
 
 ## Open
 
-- Four defects of the RTL signed off in r15 are mended, each with a bench check that failed before the mend (record 33):
-  - a repeat taken inside the discard time keeps its entry while it waits to be decided (commit 8375918);
-  - a burst-stall abort also ends the burst's beat waiting in the front end's beat register (commit 79a52b4);
-  - a data phase left over from the fabric reset is dropped, so no register loads at the release without a transfer (commit 310f5f5);
-  - each clock domain sees the other's reset only as a synchronous clear of its handshake ends (commit f91a56c).
-  Their layout, run r17, has not yet been signed off, so the current RTL is not signed off and has no release.
 - The first ECO round's incremental global route gives new guides to clock nets it did not change (219 in r15 and t10), and the ECO gives them their old guides back (record 31). It routes 4,747 nets where 3,147 were to be rerouted, which fits a rip-up of the nets that cross gcells its first pass left overflowed, but no run or reading of the router's source has confirmed that cause.
-- The port registers met their 0.5 ns bound at the slow corner with 0.024 ns to spare in r15 (record 31), and miss it in r17 by 0.131 ns, with 248 of 2,442 over (record 33). Lane 0's registers, `u_front_0.spare[76]` the latest, were already the latest at route, and the ECO rounds added about 0.03 ns to them. The clock tree or the ECO stage has to bring them back before the block can be signed off.
+- The clock tree stage still puts a buffer among tree buffers where a group of them lies far from their driver, and can leave a tree buffer outside its branch; in r17 this made two branches of port registers late by up to 0.63 ns. The `eco_clock` stage takes such buffers out of late branches of the routed database (record 33), and the clock tree stage itself was not changed, since that would lay the block out again from the tree.
+- The ECO rounds give a leaf with port registers a useful skew buffer only while its latest port register arrives within `ECO_PORT_WINDOW` after the port registers' mean, while sign-off counts its bound from the mean of all the clock's registers, 0.31 ns earlier in r17 (record 33). The window was not changed, since that redoes the rounds.
+- The hand-off SDC of the shift mode leaves 2 endpoints unconstrained, the D pins of `u_control.u_core_reset_seen_sync.first_stage` and `u_control.u_fabric_reset_seen_sync.first_stage`: with `test_mode` high the reset synchronizers pass the raw reset ports, and these two synchronizers, added by the fourth mend, sample them as data. `make check-views` fails on it, so `make signoff` ends with that step failed. The project's constraints and the block sign-off were not changed for it.
 - In r17 the head multiplexer of lane 2 lies in the lane's SRAM channel, where the port data enter it, so its select and its result cross the channel, and each ECO round rerouted some of those nets the long way round (record 33). The plan keeps the channel for the read data registers and the SRAM control. The placement was not changed, and the last buffer sizing met setup on the routed wires.
 - A stage is redone when its inputs' content changes, but the hand-off views still follow file dates, so a fresh checkout builds them again.
-- `doc/integration.rst` describes release 1.0 (r10), not r15 (record 25).
+- `doc/integration.rst` describes release 1.0 (r10), not r15 or r17 (record 25).
 - The clock leaf repair reads its arrival window in seconds against arrivals in nanoseconds, so its 0.1 ns window is in effect zero, and it is left so (record 27).
 - The mutant check on commit f6cfe67 (`signoff run --only mutants`, on the mended RTL) caught 28 of 30 mutants and 17 of 20 in control. The survivors are listed below, with mutant 27 set aside by the check.
   - Mutant 0 (`cx_delayed_table.sv` line 140) delays a master's next delayed request by one core cycle, which its miter shows and which the interface specification leaves free (sections 1.2, 4.7 and 4.8).
