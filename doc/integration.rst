@@ -138,8 +138,12 @@ A chip whose clock reaches the block's pin with another delay or slew must shift
 
 ``make check-handoff-sdc`` reads each hand-off SDC alone in a fresh OpenSTA session with the hand-off netlist and the kit's slow Liberty.
 It fails on a script call, on any warning of ``read_sdc`` (a name that matches nothing gives one), on an unconstrained endpoint and on any finding of ``check_setup`` other than the two reset pins, which carry a maximum delay instead of an input delay.
+In the shift mode the reset synchronizers pass the raw reset pins, so the first stages of the two synchronizers that carry each reset into the other domain sample a reset pin as data.
+``check_setup`` lists those two D pins as unconstrained, although the reset pins' maximum delay bounds them, so the check asks the timer for a constrained maximum path to each endpoint that ``check_setup`` lists, and passes it only if one is found.
 Both modes passed on the views of run r10.
+On the views of run r17, both modes passed, and the shift mode had 2 endpoints bounded by the reset pins' maximum delay alone, with slacks of 6.870 and 6.644 ns at the slow corner.
 With the phase input renamed in the port delays (``tests/cases/handoff_sdc_unmatched.sed`` given as ``HANDOFF_SDC_EDIT``), both failed on the unmatched name, one unconstrained endpoint and the missing input delay.
+With the reset pins' maximum delay taken out (``tests/cases/handoff_sdc_reset_bound.sed``), the shift mode failed on the 2 endpoints, and the functional mode passed.
 
 2.6 Parasitics
 --------------

@@ -82,7 +82,46 @@ set report [read $fp]
 close $fp
 set unconstrained 0
 regexp {There (?:is|are) (\d+) unconstrained endpoints?} $report -> unconstrained
-check "endpoints" [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
+
+# check_setup lists an endpoint whose only start is a reset pin as
+# unconstrained, although the pin's maximum delay bounds it and the timer
+# reports that path. So each listed endpoint is looked up, and it passes only
+# if the timer finds a constrained maximum path to it.
+set listed {}
+set heading ""
+foreach line [split $report "\n"] {
+    if {[regexp {^Warning: (.*)$} $line -> heading]} {
+        continue
+    }
+    if {[string match "*unconstrained endpoint*" $heading] && [string trim $line] ne ""} {
+        lappend listed [string trim $line]
+    }
+}
+if {[llength $listed] != $unconstrained} {
+    stop "check_setup counts $unconstrained unconstrained endpoints but lists [llength $listed]"
+}
+set bounded {}
+set open {}
+foreach name $listed {
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+        stop "unconstrained endpoint $name is not a pin of the netlist"
+    }
+    set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+    if {[llength $paths]} {
+        set path [lindex $paths 0]
+        lappend bounded [format "%s (from %s, slack %.3f ns)" $name \
+                             [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+    } else {
+        lappend open $name
+    }
+}
+set output_file [open $work/path_delay_endpoints.txt w]
+puts $output_file [join $bounded "\n"]
+close $output_file
+check "endpoints" [expr {![llength $open]}] \
+    "[llength $open] unconstrained endpoints[expr {[llength $open] ? " [lrange $open 0 1]" : ""}];\
+ [llength $bounded] bounded by a path delay alone"
 
 # The reset pins are asynchronous and carry a maximum delay instead of an
 # input delay, so they are the only ports allowed without one
