@@ -460,9 +460,66 @@ mode with 2 unconstrained endpoints, the D pins of the two synchronizers
 ``test_mode`` high the reset synchronizers pass the raw reset ports, which
 these first stages then sample as data. The functional mode passed.
 
+Block sign-off of commit 9cd5041
+--------------------------------
+
+``make -j 4 views`` and ``make signoff`` ran again from a clean clone of
+commit 9cd5041, whose flow and design inputs equal those of 6b8dc6e, in the
+project's folder with the same build folder linked in, from 13:36 on 14
+threads. The views were built again by file date in 5 minutes, and the block
+sign-off started at 13:41. Its DRC started at 13:57, and its longest rule
+deck, ``extra0``, ran on one thread until about 16:30. The block sign-off
+printed the same 29 lines as the earlier run above, with other times (LVS
+passed at 1969 s), and then::
+
+   PASS  drc          3 of 3 items passed, 10099 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cerium_xbar: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures: setup +0.081863 ns at the slow corner, hold +0.046047 ns,
+78,473 synthesized cells, 145.31 mW in the workload run, wire length
+9,595,160 um, 73,800 timed endpoints, 16 exceptions on 6,784 endpoints
+(``runs/signoff.csv``, written by the run). The crossing table of the run
+lists each raw reset pin only at the two stages of the four reset
+synchronizers, four rows for each pin, in the functional mode. The port
+register figures, read from its timing tables with the same script outside
+the project over the registers on port paths that they list (2,349 at the
+slow corner, 2,446 at typical and fast), equal those of the earlier run
+above: +0.416/-0.209 ns at slow, +0.316/-0.146 ns at typical and
++0.263/-0.106 ns at fast from the register mean.
+
+In the same ``make signoff`` the sky130 reference passed 10 of 10 items with
+68,825 cells, and the floorplan, abstract, timing model, functional
+hand-off SDC, scan shift (16 chains, 3,710 shift cycles), four-state,
+clock report, utilization (46.0%) and log comparison (48 runs, 305,328
+beats equal) checks passed. The hand-off SDC check failed in the shift mode
+on the 2 endpoints above, so ``make signoff`` ended with "signoff steps
+failed: check-views".
+
+Commit 6611932 changed that check: it now asks the timer for a constrained
+maximum path to each endpoint that ``check_setup`` lists as unconstrained,
+and passes it only if one is found. The two D pins are bounded by the reset
+pins' maximum delay of 7.5 ns, with slacks of 6.870 and 6.644 ns at the slow
+corner. From the project's folder at commit 6611932, on the same views,
+``make signoff-reference``, ``check-floorplan``, ``check-views``,
+``scan-sim``, ``xcheck``, ``clock-report``, ``utilization`` and
+``compare-logs`` all passed (14:44 to 15:09, beside the block sign-off's
+DRC), and the hand-off SDC check passed both modes, the shift mode with 2
+endpoints bounded by a path delay alone. With the reset pins' maximum delay
+taken out of the hand-off SDC (``tests/cases/handoff_sdc_reset_bound.sed``)
+the shift mode failed on those 2 endpoints, and with the phase input renamed
+(``tests/cases/handoff_sdc_unmatched.sed``) both modes still failed. A whole
+``make signoff`` of commit 6611932 was not run; its block inputs are those
+of 9cd5041.
+
 Not done
 --------
 
 The clock tree stage was not changed, so a layout from the tree up would
 again put buffers among tree buffers, which ``eco_clock`` then takes out.
-The shift mode's hand-off SDC miss is open. The block sign-off's DRC, started at 10:55, was still running at 13:08 with one of its six rule decks left, and the run was stopped there to land, so the run gave no verdict and r17 is not signed off. A block sign-off of commit 6b8dc6e has to run again to its end.
+The sign-off's DRC does not check density ("density was not checked").

@@ -255,7 +255,8 @@ round repaired. The first ``eco_fix`` row is the finish stage's report of
 that stage at commit cc0b198, on the fourth round's database. The last two
 rows are the stages of commit 113b11a: ``eco_clock`` as ``eco_fix`` read it
 before its repairs, and ``eco_fix`` as the finish stage read it. The block
-sign-off of r17 is that of a clean clone of commit 6b8dc6e (record 33).
+sign-off of r17 is that of a clean clone of commit 9cd5041, which gave
+SIGNOFF PASS with setup +0.082 ns and hold +0.046 ns (record 33).
 
 Changes since release 1.0
 -------------------------

@@ -17,8 +17,8 @@ Run r15 signed off the block at commit 795beb0 with SIGNOFF PASS. The RTL has si
 - each clock domain sees the other's reset only as a synchronous clear of its handshake ends (commit f91a56c), shown by the sign-off's crossing report, where each raw reset reaches only reset synchronizers.
 
 Their layout is run r17, `make signoff` of commit 77f1d2a on 14 threads, continued from its kept stages as the flow gained a fourth ECO round, a stage for late clock branches and a last hold repair and buffer sizing (record 33).
-Its block sign-off from a clean clone of commit 6b8dc6e, with nothing in `signoff/pending`, passed every check that had ended, 27 of them with LVS, timing at every corner, the port register bound, the clocks and the electrical limits, but its DRC was still running after 2 h 13 min when this was written and the run was stopped, so it gave no verdict and the current RTL is not yet signed off.
-The sky130 reference and the project's own checks ran on r17's views, and one own check failed there: the hand-off SDC check of the shift mode counted 2 endpoints as unconstrained that only the reset pins' maximum delay bounds. The check now asks the timer for a constrained path to each endpoint that `check_setup` lists (integration notes, section 2.5), and on copies of those views both modes pass.
+Its block sign-off from a clean clone of commit 9cd5041, with nothing in `signoff/pending`, gave SIGNOFF PASS: 29 checks passed and 5 were not applicable, with DRC, LVS, timing at every corner, the port register bound, the clocks and the electrical limits.
+In that `make signoff` the sky130 reference and every own check passed except the hand-off SDC check of the shift mode, which counted 2 endpoints as unconstrained that only the reset pins' maximum delay bounds. Commit 6611932 changed the check to ask the timer for a constrained path to each endpoint that `check_setup` lists (integration notes, section 2.5), and at that commit every own check passed on the same views (record 33).
 
 ## Targets and results
 
@@ -37,25 +37,26 @@ The port register figures are the latest and earliest arrival among the register
 | Fabric clock, routed | met | met | r17, sign-off |
 | Starting utilization | 46% | 46.0% (55.7% placed, 61.3% after the tree, 62.1% final) | r17, utilization check and stage reports |
 | Outline, about 2:1 | fixed at RTL freeze | core 3,060.96 x 1,530.90 um, die 3,081.12 x 1,553.58 um (4.787 mm2) | freeze, e702ebb |
-| Cell count | planned 31,000, size check at 1.5 x 62,000 | the size check passed, 2 of 2 items (count not read) | r17, sign-off |
+| Cell count | planned 31,000, size check at 1.5 x 62,000 | 78,473 synthesized, size check 2 of 2 items | r17, sign-off |
 | Port registers near the mean clock arrival | within 0.5 ns of the register mean | latest +0.416 ns, earliest -0.209 ns at slow; +0.316 and -0.146 ns at typical; +0.263 and -0.106 ns at fast | r17, sign-off (clocks 16 of 16) |
 | Clock slew | at most 150 ps at typical | met | r17, sign-off (clocks 16 of 16) |
 | Static IR drop | at most 3% per rail | met | r17, sign-off (ir 2 of 2) |
-| Power, workload run | no bound | pass, 4 of 4 items (figure not read) | r17, sign-off |
+| Power, workload run | no bound | 145.3 mW (r15: 146.4 mW) | r17, sign-off |
 | Slew, capacitance and fanout | within the kit's and the SRAM's limits | met | r17, sign-off (electrical 19 of 19) |
-| DRC, LVS, antennas, routing | clean | DRC not finished, LVS 10 of 10 items, antennas and routing clean | r17, sign-off |
+| DRC, LVS, antennas, routing | clean | DRC clean (density not checked), LVS 10 of 10 items, antennas and routing clean | r17, sign-off |
 | Mutants caught | 85% of all, 70% in control | 93.3% (28 of 30) and 85% in control (17 of 20) | r17, sign-off |
 | Coverage, lines and branches | at least 90% | pass, 3 of 3 items | r17, sign-off |
 | Sky130 reference | no unmapped cells, same bench | 68,825 cells, all 10 function and logic checks pass, gatesim 24 of 24 | r17, reference sign-off run |
 | Log comparison, reference against IHP netlist | beat for beat | 48 of 48 runs equal, 305,328 beats | r17, `make compare-logs` |
-| Sign-off | SIGNOFF PASS | no verdict: 27 checks passed, 2 not applicable, DRC stopped unfinished | r17, sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, 5 not applicable | r17, sign-off of commit 9cd5041 |
 
-The project's own checks on r17 passed except one: floorplan, abstract, timing models at three corners, the hand-off SDC of the functional mode, scan shift through 16 chains, the four-state simulation, the clock report, utilization and the log comparison passed, and the hand-off SDC of the shift mode failed with 2 endpoints that only the reset pins' maximum delay bounds, which the mended check passes.
+The project's own checks on r17's views passed at commit 6611932: floorplan, abstract, timing models at three corners, the hand-off SDC of both modes, scan shift through 16 chains (3,710 shift cycles), the four-state simulation, the clock report, utilization and the log comparison (48 runs, 305,328 beats).
 
 ## Release
 
 Release 1.0 is commit 53d6dc9, built by run r10 (record 25), which was not signed off, and `doc/integration.rst` describes its views.
 The signed-off run r15 wrote every view of the hand-off table and its views passed the project's view checks, but it is not a release.
+The signed-off run r17 of the mended RTL, whose views passed the same checks at commit 6611932, is not a release either.
 The history of the design and the flow since release 1.0 is kept in `runs/README.rst` (section "Changes since release 1.0").
 
 ## Open
