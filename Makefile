@@ -248,12 +248,13 @@ early: $(BUILD)/global_place.odb
 
 ci-flow: check-floorplan early
 
-# Every landing: sources, bench and the assertion case, the flow to global
-# placement, and the early sign-off of both levels, the reference on its
-# netlist
+# Every landing: sources, bench, the assertion case and the bench cases, the
+# flow to global placement, and the early sign-off of both levels, the
+# reference on its netlist
 ci:
 	signoff run signoff/cerium_xbar.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 	$(MAKE) assertion-cases
+	$(MAKE) bench-cases
 	$(MAKE) ci-flow
 	$(MAKE) synth-sky130
 	signoff run signoff/cerium_xbar_sky130.toml --early build/cerium_xbar_sky130/synth.v \

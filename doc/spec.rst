@@ -724,10 +724,11 @@ Run                Coverage
                    the earlier attempts and taken as its entry is freed, with a discard time and hold window
                    of 0, no free DTT entry
 ``timeout``        every counted wait, closing beats, retired tags and late completions, completion stalls
-                   after one and 15 beats, lowered limits, all monitors at once, partial middle byte enables,
-                   a tag wait whose entry index another master's tag carries, a retried read that holds its
-                   tag while no tag is available to its master, burst stalls with the master's next beat
-                   from one backplane cycle before the limit to three after it
+                   after one and 15 beats, lowered limits, all monitors at once, partial middle byte enables
+                   on one and on two beats of a burst, a tag wait whose entry index another master's tag
+                   carries, a retried read that holds its tag while no tag is available to its master, burst
+                   stalls with the master's next beat from one backplane cycle before the limit to three
+                   after it
 ``reset_core``     core reset in mid-traffic at each point of the backplane cycle, a transfer in the first
                    cycle after the release, late completions after the reset, AHB writes during the reset,
                    a core reset after an odd number of errors

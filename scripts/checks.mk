@@ -62,3 +62,19 @@ assertion-cases:
 	    fail "simulation did not stop on the assertion (exit status $$status)"; \
 	echo "$$first"; \
 	echo "$$label PASS: $(ASSERTION_NAME) fails on $(ASSERTION_CASE)"
+
+# ----------------------------------------------------------------------------
+# Bench cases
+# ----------------------------------------------------------------------------
+# Each case edits one RTL line of a copy of the sources, and passes only when
+# the sign-off's bench check fails the run that its header names
+BENCH_CASES ?= tests/cases/bench_posted_buffer_error_seen_low.sed
+BENCH_CASE_DIR ?= $(BUILD)/bench_cases
+
+.PHONY: bench-cases
+
+bench-cases:
+	@for case in $(BENCH_CASES); do \
+	    WORK=$(BENCH_CASE_DIR)/$$(basename $$case .sed) CASE=$$case CHECK_THREADS=$(THREADS) \
+	        scripts/bench_case.sh || exit 1; \
+	done

@@ -1828,6 +1828,15 @@ module cx_tb;
     drain();
     expect_error(CAUSE_BYTE_ENABLE, 1, 0, MEM_WRITE, first.addr + 32'd16, 0);
 
+    // Two partial middle beats in one burst: the first is the one error, and
+    // it and every later beat reach the target with all byte enables low
+    first = posted(2, address(1, 2, 'hE40), 6);
+    first.be[1] = 8'hF0;
+    first.be[3] = 8'h0F;
+    send(first);
+    drain();
+    expect_error(CAUSE_BYTE_ENABLE, 2, 1, MEM_WRITE, first.addr + 32'd8, 0);
+
     // Burst stall near the limit, target 1 always ready: gaps from one below the limit to three above it
     foreach (stall_limits[k]) begin
       set_timeout(1, stall_limits[k]);

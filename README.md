@@ -85,7 +85,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/cerium_xbar.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with the project's floorplan and scan check, `signoff run --early` on the placed database, and the sky130 reference synthesis with `signoff run --early` on its netlist.
+It runs `signoff run signoff/cerium_xbar.toml --only lock,design,bench,mutants,coverage`, the assertion case and the bench cases, the flow through global placement with the project's floorplan and scan check, `signoff run --early` on the placed database, and the sky130 reference synthesis with `signoff run --early` on its netlist.
 
 The targets below build the block and its views.
 Each stage is rebuilt when the content of its inputs or settings changes.
@@ -102,6 +102,8 @@ Each stage is rebuilt when the content of its inputs or settings changes.
 | `make scan-sim`, `xcheck` | scan shift through every chain, and the four-state Icarus run, on a netlist |
 | `make clock-report`, `utilization`, `compare-logs` | clock arrival at port registers and SRAMs, utilization by stage, and the beat-for-beat log comparison of the two netlists |
 | `make synth-sky130` | the sky130 reference netlist and its unplaced DEF |
+| `make assertion-cases` | the arbiter's release assertion on its bad input, which must stop the simulation |
+| `make bench-cases` | the bench check on a copy of the sources with one RTL line edited by a case of `tests/cases`, which must fail the run that the case names |
 | `make model` | both Murphi protocol models (outside CI) |
 | `make formal`, `formal-cases` | the mutant miters against their expected results, and their test cases (outside CI) |
 
