@@ -61,6 +61,7 @@ The history of the design and the flow since release 1.0 is kept in `runs/README
 
 ## Open
 
+- The timeout run of the bench gained a burst with two partial middle beats at commit 37b4fbd, after the block sign-off of commit 9cd5041. On a clean clone of 37b4fbd the bench check passed 16 of 16 items and the gate-level runs on the synthesized netlist 12 of 12 (`signoff run --only gatesim`, whose items on the final netlist could not run there, since that clone held no layout). The gate-level runs on r17's final netlist have not been repeated with the new burst.
 - The first ECO round's incremental global route gives new guides to clock nets it did not change (219 in r15 and t10), and the ECO gives them their old guides back (record 31). It routes 4,747 nets where 3,147 were to be rerouted, which fits a rip-up of the nets that cross gcells its first pass left overflowed, but no run or reading of the router's source has confirmed that cause.
 - The clock tree stage still puts a buffer among tree buffers where a group of them lies far from their driver, and can leave a tree buffer outside its branch; in r17 this made two branches of port registers late by up to 0.63 ns. The `eco_clock` stage takes such buffers out of late branches of the routed database (record 33), and the clock tree stage itself was not changed, since that would lay the block out again from the tree.
 - The ECO rounds give a leaf with port registers a useful skew buffer only while its latest port register arrives within `ECO_PORT_WINDOW` after the port registers' mean, while sign-off counts its bound from the mean of all the clock's registers, 0.31 ns earlier in r17 (record 33). The window was not changed, since that redoes the rounds.
